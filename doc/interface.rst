@@ -82,9 +82,10 @@ The ports are listed below by interface. Directions are seen from the block.
      - 1, 1, 32, 1
      - north
      - configuration responses out
-   * - ``map_valid``, ``map_ready``, ``map_data``, ``map_last``
-     - out, in, out, out
-     - 1, 1, 64, 1
+   * - ``map_valid``, ``map_ready``, ``map_data``, ``map_first``,
+       ``map_last``
+     - out, in, out, out, out
+     - 1, 1, 64, 1, 1
      - north
      - MAP stream to the downstream MAC
    * - ``thru_in_valid``, ``thru_in_data``
@@ -102,6 +103,12 @@ The ports are listed below by interface. Directions are seen from the block.
      - 1
      - south
      - scan shift enable, low in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - south
+     - scan test mode, high through shift and capture, low in functional
+       operation
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
@@ -295,7 +302,9 @@ The IEs of one MAP come in the order below.
 --------------
 
 A MAP is sent as one header beat followed by the IEs, two to a beat.
-``map_last`` is high on the last beat only.
+``map_first`` is high on the header beat only and ``map_last`` on the last
+beat only. A receiver drops any MAP that is still unfinished when it sees
+``map_first``.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +544,8 @@ value on a core reset.
      - ``CTRL``
      - RW
      - 0
-     - 0: MAP triggers enabled. 1: refill sweeps enabled
+     - 0: MAP triggers enabled. 1: refill sweeps enabled. 2: table
+       update, MAP starts wait while set
    * - 0x002
      - ``MAP_PERIOD``
      - RW
@@ -619,7 +629,14 @@ A MAP starts when ``CTRL`` bit 0 is set and a new sample ``t`` satisfies
 ``t - MAP_NEXT >= 0`` as a signed 32-bit difference. ``MAP_NEXT`` then
 advances by ``MAP_PERIOD``. The start waits while the previous MAP is
 being built, while both halves of the MAP memory hold MAPs not yet sent,
-and while a ``CAP_WRITE`` is executing.
+while a ``CAP_WRITE`` is executing, and while ``CTRL`` bit 2 is set.
+
+An update of several capacity-table words is bracketed by setting and
+clearing ``CTRL`` bit 2. A MAP being built when the bit is set finishes
+with the old table, because every ``CAP_WRITE`` waits for the build to
+end, and no MAP starts until the bit is cleared. Every MAP therefore uses
+either the old or the new table. A start that falls due during the update
+is made when the bit is cleared, with the timestamp of its ``MAP_NEXT``.
 
 6.2 Eligibility and lists
 -------------------------
@@ -644,7 +661,8 @@ its count, the rest come from the other. A flow pushed during a pass is
 therefore not visited again in that pass.
 
 Each popped flow is visited in pop order. A visit of a flow that is not
-eligible grants nothing and clears ``listed``. Otherwise the grant is
+eligible grants nothing and clears ``listed``. This holds for a flow that
+a ``QOS_WRITE`` has disabled while it was listed. Otherwise the grant is
 
 ``g = min(backlog, credit >> 4, deficit + quantum)`` in pass 1 and
 ``g = min(backlog, credit >> 4)`` in pass 2,
@@ -670,8 +688,9 @@ with ``C(s+n-1) - C(s-1) >= g``. If ``s + n <= M`` the grant is placed
 whole. Otherwise it is cut to the ``M - s`` minislots left, carrying
 ``C(M-1) - C(s-1)`` bytes, and the rest is returned to the flow. The MAP
 closes when its minislots run out or when it holds 253 grant IEs. The walk
-then stops. Every grant that comes after the close is returned whole, and
-flows not yet popped keep their places.
+then stops. Every grant that comes after the close is returned whole and
+its flow is recorded (section 6.5), and flows not yet popped keep their
+places.
 
 A return of ``r`` bytes adds ``r`` to ``backlog``, ``r * 16`` to
 ``credit`` (capped at ``burst * 16``), and, for a pass-1 grant, ``r`` to
@@ -680,6 +699,30 @@ eligible is pushed if ``listed`` is clear.
 
 The null IE ends the MAP at the first minislot after the last placed grant,
 or at ``M`` when the MAP closed on its minislots.
+
+6.5 Returned flows
+------------------
+
+The grants that are in flight when a MAP closes are returned whole, and
+their flows have already been pushed again behind the flows that were
+served. Without a correction the next MAP would serve the same flows
+first, so that with 16 equal flows and room for eight the other eight
+would never send. The block therefore keeps a record of up to 16 returned
+flows, each with the priority of the sub-list that it was popped from, in
+the order of their returns. A return that finds the record full is not
+recorded.
+
+In pass 1, when the walk reaches a priority and has noted ``n0`` and
+``n1``, it first visits the recorded flows of that priority in record
+order and removes them from the record. Such a visit pops nothing. A flow
+that is listed keeps its list place and ``listed``, and a flow that is
+not listed is pushed if the visit leaves it eligible. The walk then pops
+``n0`` and ``n1`` flows as in section 6.3, except that a flow visited
+from the record in the same MAP is skipped. A skipped flow gets no grant
+and no deficit change, and is pushed again if it is eligible or has
+``listed`` cleared if not. Pass 2 neither visits recorded flows nor skips.
+Recorded flows of a priority that the walk does not reach stay in the
+record for the next MAP. A core reset empties the record.
 
 7 Ordering and conflicts
 ========================
@@ -704,15 +747,18 @@ list node, memory or port.
        cycles under saturating request traffic. A read returns the state
        after every operation that entered before it. A ``QOS_WRITE`` takes
        effect for every later operation. A flow already listed stays on
-       the list of its old priority until its next visit.
+       the list of its old priority until its next visit, and a flow
+       disabled while listed gets no grant at that visit and leaves its
+       list.
    * - pop and push on one list node (a one-flow list popped as another
        flow is pushed)
      - both take effect. The pushed flow becomes the list's head and is
        visited next on that sub-list.
    * - ``CAP_WRITE`` and a MAP build
      - the write waits until the build ends, and a MAP start waits while
-       the write executes. A MAP never reads a mix of old and new table
-       words.
+       the write executes. A MAP never reads a mix of old and new values
+       of one table word. An update of several words is bracketed by
+       ``CTRL`` bit 2 (section 6.1).
    * - ``CAP_READ`` and a MAP build
      - the read waits until the build ends.
    * - a MAP that reaches its last minislot or its 253rd grant IE
@@ -743,8 +789,9 @@ through reset and initialization, and ``STATUS`` bit 0 rises at its end.
 assertion of the reset until new output exists. ``thru_out_valid`` is low
 for two cycles after the release.
 
-A MAP cut by a core reset ends without ``map_last``, and the downstream MAC
-drops it. A configuration packet cut by a core reset is lost without a
+A MAP cut by a core reset ends without ``map_last``. The first MAP after
+the reset begins with ``map_first``, at which the downstream MAC drops the
+cut MAP. A configuration packet cut by a core reset is lost without a
 response, and the rest of it is dropped as a bad packet (status 1). The
 core takes a timestamp only after the ``clk_ts`` side has sampled one since
 the core's reset ended.
@@ -761,9 +808,11 @@ reset.
 8.3 Scan
 --------
 
-While ``scan_en`` is high, each internal reset follows its reset port
-directly, so that shifting never resets the core. ``scan_en`` is held low
-in functional operation.
+While ``scan_mode`` is high, each internal reset follows its reset port
+directly, so that neither shift nor capture can reset the core from data
+shifted into the reset synchronizers. ``scan_mode`` is held high through
+every shift and capture of a test and low in functional operation, and
+``scan_en`` is high only while shifting.
 
 9 Through bus
 =============

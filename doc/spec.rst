@@ -54,23 +54,36 @@ The block has two clocks, two resets and two modes, as listed below.
    * - ``rst_ts_n``
      - asynchronous assert, synchronous release in ``clk_ts``
      - held inactive by case analysis
+   * - ``scan_mode``
+     - 0 (case analysis)
+     - 1, test mode
    * - ``scan_en``
      - 0 (case analysis)
      - 1, shift enable
 
 Each reset passes through a ``reset_sync`` wrapper of two flip-flops. While
-``scan_en`` is high the wrapper's output follows the reset port, so that
-data shifted through its flip-flops never resets the logic behind it.
+``scan_mode`` is high the wrapper's output follows the reset port, so that
+data shifted into its flip-flops resets nothing, in shift or in capture.
+The bypass is selected by ``scan_mode`` and not by ``scan_en`` because
+``scan_en`` falls for each capture, and a zero loaded into the second
+flip-flop would then clear the core ahead of the capture edge.
 
 The timestamp crosses from ``clk_ts`` to ``clk_core`` as a held word. On
 every ``clk_ts`` edge the capture loads ``ts_value`` into a 32-bit holding
-register, sets its valid bit and toggles a flag. The flag crosses through a
-two-flop ``bit_sync``, and the core loads the holding register on each
-change of the synchronized flag. The word is stable for the eleven core
-cycles between ticks, and it is taken at least two core cycles after it
-was loaded. The core ignores the flag until its own reset has ended and
-takes a word only when its valid bit is set, so a timestamp reset never
-gives the core a false sample.
+register, which has no reset. Outside the timestamp reset each edge also
+sets a valid bit and toggles a flag. The flag and the valid bit cross
+through two-flop ``bit_sync`` wrappers. One cycle after the synchronized
+flag changes, the core loads the holding register if the synchronized
+valid bit is set. The word is stable for the eleven core cycles between
+ticks and is taken three to five core cycles after it was loaded.
+
+A timestamp reset clears the flag and the valid bit asynchronously. Their
+synchronized copies change at most one cycle apart, so the flag change
+caused by the reset is always seen together with a cleared valid bit, and
+no word is taken. The valid bit is never read by the core without its
+synchronizer, because its clearing would otherwise reach the 32 word
+registers and the take register at different times. The core also ignores
+the flag until its own reset has ended.
 
 3 Units
 =======
@@ -422,8 +435,13 @@ of a node whose next pointer is written in the same cycle, the list unit
 forwards the written value, and a push into an empty sub-list sets its
 head.
 
-The allocator walks as described in the interface datasheet (section 6.3).
-Pass 2 starts as soon as the pass-1 walk ends. The grant queue between the
+The allocator walks as described in the interface datasheet (sections 6.3
+and 6.5). Pass 2 starts as soon as the pass-1 walk ends. The record of
+returned flows is a 16-entry queue in flip-flops beside the grant queue.
+A grant that the packer takes after the close enters it, and at each
+priority of pass 1 the allocator issues the record's visits ahead of the
+pops. A popped flow is compared with the entries visited in the same MAP
+to decide a skip. The grant queue between the
 engine and the packer holds eight grants, and the allocator issues a VISIT
 only while the queue has room for every visit in flight.
 
