@@ -55,7 +55,7 @@ PLACE_INPUTS     = $(STAMPS)/gplace.key
 CTS_INPUTS       = $(STAMPS)/place.key "flow/config.mk@Timing repair" "flow/config.mk@Clock tree" \
                    "flow/setup.tcl@Clock trunk" \
                    flow/clock.tcl flow/trunk.tcl flow/post_cts.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts.key flow/config.mk@Routing flow/supplies.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts.key flow/config.mk@Routing flow/supplies.tcl flow/trunk_guides.tcl
 FINAL_INPUTS     = $(STAMPS)/route.key
 VIEWS_INPUTS     = $(STAMPS)/final.key flow/views.tcl constraints/ussch_func.sdc constraints/grade.tcl
 
