@@ -38,7 +38,7 @@
     "plusargs": ["+test=workload", "+test=traffic", "+test=config",
                  "+test=overflow", "+test=backpressure", "+test=zero_credit",
                  "+test=same_flow", "+test=one_node", "+test=reset_core",
-                 "+test=reset_ts", "+test=random"]
+                 "+test=random", "+test=table_update", "+test=fairness"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ussch_model.py",

@@ -27,8 +27,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ---------------------------------------------------------------
 
-# Scan shift is off in functional mode
+# Scan shift and test mode are off in functional mode
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 
 source [file join $constraints_dir grade.tcl]
 
@@ -70,8 +71,8 @@ set_output_delay {*}$core_clock -min 0.0 $cfg_outputs
 # MAP
 set_input_delay  {*}$core_clock -max 4.3 [get_ports map_ready]
 set_input_delay  {*}$core_clock -min 0.0 [get_ports map_ready]
-set_output_delay {*}$core_clock -max 4.3 [get_ports {map_valid map_data[*] map_last}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {map_valid map_data[*] map_last}]
+set_output_delay {*}$core_clock -max 4.3 [get_ports {map_valid map_data[*] map_first map_last}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {map_valid map_data[*] map_first map_last}]
 
 # Through bus
 set_input_delay  {*}$core_clock -max 4.0 [get_ports {thru_in_valid thru_in_data[*]}]
@@ -94,8 +95,8 @@ set_input_delay {*}$ts_clock -min 0.0  [get_ports {ts_value[*]}]
 # Chains 0 to 6 end on clk_core registers and chain 7 on clk_ts registers
 set scan_core_budget [expr {0.25 * $core_period}]
 set scan_ts_budget   [expr {0.25 * $ts_period}]
-set_input_delay  {*}$core_clock -max $scan_core_budget [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$core_clock -min 0.0 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_clock -max $scan_core_budget [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports {scan_en scan_mode scan_in[*]}]
 set_output_delay {*}$core_clock -max $scan_core_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$ts_clock -max $scan_ts_budget [get_ports {scan_out[7]}]
@@ -116,9 +117,9 @@ set_false_path -hold -from [get_ports rst_ts_n]
 # Crossings
 # ---------------------------------------------------------------
 
-# The timestamp word and its valid bit are held for eleven core cycles and
-# are taken only after the toggle has passed the two-register synchronizer,
-# so the crossing needs only a bound on its delay and no hold check.
+# The timestamp word is held for eleven core cycles and is taken only after
+# its toggle and valid bit have passed their two-register synchronizers, so
+# the crossing needs only a bound on its delay and no hold check.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_ts] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ts] -to [get_clocks clk_core]
 

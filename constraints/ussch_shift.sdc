@@ -28,8 +28,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ---------------------------------------------------------------
 
-# Scan shift is on
+# Scan shift and test mode are on
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
 
 # Resets are held inactive by the tester while shifting
 set_case_analysis 1 [get_ports rst_core_n]
@@ -56,9 +57,9 @@ set port_budget [expr {0.25 * $shift_period}]
 
 set core_inputs [get_ports {req_valid req_data[*] grant_ready cfg_in_valid cfg_in_data[*] cfg_in_last
                             cfg_out_ready map_ready thru_in_valid thru_in_data[*]
-                            scan_en scan_in[*] rst_core_n}]
+                            scan_en scan_mode scan_in[*] rst_core_n}]
 set core_outputs [get_ports {req_ready grant_valid grant_data[*] cfg_in_ready cfg_out_valid cfg_out_data[*]
-                             cfg_out_last map_valid map_data[*] map_last thru_out_valid thru_out_data[*]
+                             cfg_out_last map_valid map_data[*] map_first map_last thru_out_valid thru_out_data[*]
                              scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_clock -max $port_budget $core_inputs
 set_input_delay  {*}$core_clock -min 0.0 $core_inputs

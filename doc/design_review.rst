@@ -14,6 +14,9 @@ by working concrete cases through it and recomputing its budgets. The
 table below keeps each finding with its failing case, its severity, the
 fix taken into the specification, and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``tb/README.rst``).
+Findings 14 to 19 come from a second review of the plan after the first
+layout. Each was given a test, run first on the design as it then stood
+(commit 699ef94), before any fix.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +152,66 @@ covers it. Bench runs are named by their plusargs (``tb/README.rst``).
        estimate by the count at the first synthesis and the choice of
        ``PACKER_WINDOW``.
      - first synthesis count in ``runs/``
+   * - 14
+     - A capacity-table update takes one ``CAP_WRITE`` a word, and a MAP
+       start waits only while one write executes. A profile raised from
+       100 to 200 bytes a minislot with words 0 to 99 rewritten leaves
+       word 99 at 20,000 and word 100 at 10,100, so a MAP that starts
+       between two packets finds 55,636 bytes (modulo 65,536) in
+       minislot 100 and gives a 5,000-byte grant one minislot.
+     - serious
+     - ``CTRL`` bit 2 brackets an update. MAP starts wait while it is
+       set, and the first ``CAP_WRITE`` already waits for a running build
+       to end, so every MAP uses the old or the new table.
+     - ``test=table_update``
+   * - 15
+     - 16 flows at one priority, always backlogged, 60 minislots each and
+       480 data minislots a MAP. The grants in flight at the close belong
+       to flows 9 to 16, which were pushed again behind flows 1 to 8 and
+       are returned whole, so every MAP serves flows 1 to 8 and flows 9
+       to 16 never send.
+     - serious
+     - The flows of grants returned whole are recorded and visited first
+       within their priority in the next MAP's pass 1, and skipped when
+       the walk pops them in that MAP.
+     - ``test=fairness``
+   * - 16
+     - A core reset after beat 40 of a 120-beat MAP, with the downstream
+       MAC running. The stream has no start marker, so the next MAP's 120
+       beats end the cut one and the MAC sees one MAP of 160 beats.
+     - serious
+     - ``map_first`` marks the header beat of every MAP, and a receiver
+       drops an unfinished MAP when it sees it.
+     - ``test=reset_core``
+   * - 17
+     - The reset bypass of ``reset_sync`` was selected by ``scan_en``. A
+       pattern that leaves a zero in the second synchronizer flip-flop
+       clears the core asynchronously when ``scan_en`` falls for capture,
+       with ``rst_core_n`` high, so the loaded pattern is lost.
+     - serious
+     - ``scan_mode``, held high through shift and capture, selects the
+       bypass.
+     - ``make scan-flush`` (capture windows with a zero in every
+       synchronizer)
+   * - 18
+     - A timestamp reset clears the held valid bit while the core takes a
+       word. The valid bit fed the take register and the 32 word
+       registers directly, so its clearing could reach them at different
+       times, and a word mixing two samples could be taken as valid.
+     - serious
+     - The valid bit crosses through its own synchronizer, and the core
+       takes a word one cycle after the toggle change only if the
+       synchronized valid bit is set.
+     - sign-off check ``crossings``
+   * - 19
+     - A ``QOS_WRITE`` clears the enable of flow 7, which is listed with
+       backlog 5,000 and credit. Only a visit removes a flow from a list,
+       and a visit that always grants would give the disabled flow
+       minislots.
+     - moderate
+     - None needed. The specification already lets a visit grant only an
+       eligible flow and clears ``listed`` otherwise.
+     - ``test=traffic``
 
 2 Checked and sound
 ===================

@@ -662,7 +662,9 @@ therefore not visited again in that pass.
 
 Each popped flow is visited in pop order. A visit of a flow that is not
 eligible grants nothing and clears ``listed``. This holds for a flow that
-a ``QOS_WRITE`` has disabled while it was listed. Otherwise the grant is
+a ``QOS_WRITE`` has disabled while it was listed. The visit of a recorded
+flow (section 6.5) is the one exception, since that flow keeps its list
+place until it is popped. Otherwise the grant is
 
 ``g = min(backlog, credit >> 4, deficit + quantum)`` in pass 1 and
 ``g = min(backlog, credit >> 4)`` in pass 2,
@@ -712,8 +714,9 @@ flows, each with the priority of the sub-list that it was popped from, in
 the order of their returns. A return that finds the record full is not
 recorded.
 
-In pass 1, when the walk reaches a priority and has noted ``n0`` and
-``n1``, it first visits the recorded flows of that priority in record
+In pass 1 the walk stops at every priority that has recorded flows, even
+when both of its sub-lists are empty. When the walk reaches a priority
+and has noted ``n0`` and ``n1``, it first visits the recorded flows of that priority in record
 order and removes them from the record. Such a visit pops nothing. A flow
 that is listed keeps its list place and ``listed``, and a flow that is
 not listed is pushed if the visit leaves it eligible. The walk then pops

@@ -180,13 +180,15 @@ Requests, refills and visits enter the engine on these channels.
      - ``rf_valid``, ``rf_ready``, ``rf_flow[8:0]``, ``rf_late``
    * - visit
      - ``allocator``, ``flow_engine``
-     - ``vi_valid``, ``vi_ready``, ``vi_flow[8:0]``, ``vi_pass``
+     - ``vi_valid``, ``vi_ready``, ``vi_flow[8:0]``, ``vi_pass``,
+       ``vi_prio[2:0]`` (priority of the walk), ``vi_kind[1:0]`` (0 pop,
+       1 record visit, 2 skip)
    * - visit result
      - ``flow_engine``, ``allocator``
      - ``vr_valid`` (one pulse for every visit, in visit order),
        ``vr_grant`` (the grant is above zero), ``vr_flow[8:0]``,
        ``vr_sid[13:0]``, ``vr_profile[1:0]``, ``vr_pass``,
-       ``vr_bytes[15:0]``. No ready: the allocator issues a visit only
+       ``vr_prio[2:0]``, ``vr_bytes[15:0]``. No ready: the allocator issues a visit only
        while its grant queue has room for every visit in flight.
    * - return
      - ``packer``, ``flow_engine``
@@ -218,9 +220,14 @@ The MAP build runs on these signals.
        The packer loads ``MAP_MINISLOTS``, ``REGIONS`` and
        ``FRAME_LEN`` at this pulse.
    * - ``pg_valid``, ``pg_ready``, ``pg_flow[8:0]``, ``pg_sid[13:0]``,
-       ``pg_profile[1:0]``, ``pg_pass``, ``pg_bytes[15:0]``
+       ``pg_profile[1:0]``, ``pg_pass``, ``pg_prio[2:0]``,
+       ``pg_bytes[15:0]``
      - ``allocator``, ``packer``
      - grants above zero from the grant queue, in visit order
+   * - ``returned_valid``, ``returned_flow[8:0]``, ``returned_prio[2:0]``
+     - ``packer``, ``allocator``
+     - pulse for each grant returned whole after the close, for the
+       record of returned flows
    * - ``walk_end``
      - ``allocator``, ``packer``
      - pulse once the walk has ended, every visit has answered and the
@@ -253,7 +260,8 @@ Configuration and status use these signals.
    * - Signal
      - From, to
      - Function
-   * - ``cfg_map_en``, ``cfg_refill_en``, ``cfg_map_period[15:0]``,
+   * - ``cfg_map_en``, ``cfg_refill_en``, ``cfg_table_update``,
+       ``cfg_map_period[15:0]``,
        ``cfg_map_next[31:0]``, ``cfg_map_minislots[11:0]``,
        ``cfg_cont_len[7:0]``, ``cfg_rang_len[7:0]``,
        ``cfg_frame_len[8:0]``, ``cfg_deficit_max[15:0]``

@@ -50,6 +50,13 @@ SATURATE = 0x1C
 MAP_TIME = 0x1D
 WAIT_GRANTS = 0x1E
 DROPS = 0x1F
+TABLE_PAIR = 0x20
+PAIR_MISSES = 0x21
+FAIRNESS = 0x22
+RESET_AT_BEAT = 0x23
+MAP_DROPS = 0x24
+TS_TAKE = 0x25
+TS_RESET_AT = 0x26
 
 # Mode selectors
 MODE_EXACT = 0
@@ -58,6 +65,12 @@ MODE_GRANT_READY = 2
 MODE_CFG_READY = 3
 MODE_REQ_GAPS = 4
 MODE_ORDER = 7
+MODE_TABLE_PAIR = 8
+
+# Table pair checks
+PAIR_OFF = 0
+PAIR_HOLDS = 1
+PAIR_COUNT = 2
 
 # Ready patterns
 ALWAYS = 0
@@ -85,6 +98,7 @@ class Script:
         self.partial = []
         self.loose_tail = False
         self.in_reset = False
+        self.release_expected = False
         self.model.sample(self.ts)
         self.emit(NOTE, 0, 0, 0)
 
@@ -128,6 +142,7 @@ class Script:
                               mask, reply)
             if response[0] >> 12 & 0xF == um.EXECUTED:
                 self.shadow(self.partial)
+                self.check_no_start(self.partial)
             self.partial = []
         return response
 
@@ -141,6 +156,17 @@ class Script:
         elif opcode == um.REG_WRITE:
             self.emit(SHADOW_REG, address,
                       self.model.registers.get(address, 0))
+
+    def check_no_start(self, words):
+        """A register write must not make a MAP start due behind the
+        script's back, because the held timestamp is sampled again on every
+        tick."""
+        opcode = words[0] >> 20 & 0xF
+        if opcode == um.REG_WRITE and not self.ts_stopped \
+                and not self.release_expected \
+                and self.model.due(take=False) is not None:
+            raise AssertionError("%s: register write starts a MAP"
+                                 % self.name)
 
     def reg_write(self, address, value, **options):
         return self.packet([um.header(um.REG_WRITE, 1, address), value],
@@ -291,10 +317,8 @@ class Script:
         return result
 
     def expect(self, result, group, other=None):
-        beats = result.beats()
-        for index, beat in enumerate(beats):
-            self.emit(MAP_EXPECT, (group << 8)
-                      | (1 if index == len(beats) - 1 else 0), 0, beat)
+        for index, (first, last, beat) in enumerate(result.stream()):
+            self.emit(MAP_EXPECT, group << 8 | first << 1 | last, 0, beat)
             if other:
                 self.emit(MAP_ALT, 0, 0, other.beats()[index])
         for index, word in enumerate(result.descriptors()):
@@ -302,22 +326,66 @@ class Script:
             if other:
                 self.emit(GRANT_ALT, 0, 0, other.descriptors()[index])
 
-    def free_trigger(self, delay=0):
-        """A MAP whose contents depend on timing: only invariants."""
+    def free_trigger(self, delay=0, follow=False):
+        """A MAP whose contents depend on timing: only invariants. With
+        follow the model builds it all the same, for the generator's own
+        use."""
         self.settle()
         self.wait_cfg()
         target = self.map_target()
         self.mode(MODE_EXACT, 0)
         self.exact = False
-        self.set_ts(target, delay)
+        refill, start = self.set_ts(target, delay)
         self.maps += 1
+        self.emit(WAIT_MAP, 24, self.maps)
+        if follow:
+            return self.model.build_map(start)
         self.model.sequence = (self.model.sequence + 1) & 0xFF
         self.model.map_count = (self.model.map_count + 1) & 0xFFFF
+        return None
+
+    def held_trigger(self, steps):
+        """A MAP start falling due while CTRL bit 2 is set. Each step is a
+        function that sends commands, and the timestamp steps to MAP_NEXT
+        (then MAP_NEXT + 1) after each but the last. The MAP is expected
+        when the bit is cleared."""
+        self.settle()
+        self.wait_cfg()
+
+        # Quiet pass-1 tail under either table
+        self.arm_fillers()
+        target = self.map_target()
+        control = self.model.registers[um.CTRL]
+        self.reg_write(um.CTRL, control | 4)
+        self.wait_cfg()
+        mark = len(self.lines)
+        for position, step in enumerate(steps):
+            step(self)
+            if position < len(steps) - 1:
+                refill, start = self.set_ts(target + min(position, 1))
+                assert start is None and not refill
+        self.release_expected = True
+        self.reg_write(um.CTRL, control)
+        self.release_expected = False
+        start = self.model.due()
+        assert start == target
+        assert self.model.map_is_exact() and self.model.tail_is_quiet()
+        result = self.model.build_map(start)
+        during = self.lines[mark:]
+        del self.lines[mark:]
+        self.expect(result, self.group)
+        self.group += 1
+        self.maps += 1
+        self.lines.extend(during)
         self.emit(WAIT_MAP, 24, self.maps)
+        return result
 
     # Core reset and setup
-    def reset_assert(self, stop_ts=False):
-        self.emit(RESET_ASSERT, 0, 1 if stop_ts else 0)
+    def reset_assert(self, stop_ts=False, beats=0):
+        if beats:
+            self.emit(RESET_AT_BEAT, beats, 1 if stop_ts else 0)
+        else:
+            self.emit(RESET_ASSERT, 0, 1 if stop_ts else 0)
         self.in_reset = True
         self.model.reset()
         self.partial = []
@@ -613,6 +681,37 @@ def empty_maps(script):
     script.trigger()
 
 
+def disabled_while_listed(script):
+    """Flow 7, listed with a backlog of 5,000 bytes and credit, is disabled
+    by a QoS write. Its next visit grants nothing and takes it off its
+    list."""
+    script.note(7)
+    script.setup(minislots=600, contention=2, ranging=1,
+                 table=uniform_table([100, 120, 90, 60]))
+    enabled = qos(sid=0x707, priority=5, profile=1, enable=1, rate=0xFFFF,
+                  burst=0x4000, quantum=800)
+    script.qos_write(7, enabled)
+    script.qos_write(8, qos(sid=0x708, priority=5, profile=0, enable=1,
+                            rate=0xFFFF, burst=0x4000, quantum=800))
+    script.wait_cfg()
+    script.refill(2)
+    script.request(7, 5000)
+    script.request(8, 1200)
+    script.settle()
+    assert script.model.flows[7].listed and script.model.eligible(7)
+    script.read_all_state([7, 8])
+    script.qos_write(7, enabled & ~(1 << 44))
+    script.wait_cfg()
+    script.read_all_state([7])
+    result = script.trigger()
+    assert not result.closed
+    assert 7 not in [grant.flow for grant in result.grants]
+    assert 8 in [grant.flow for grant in result.grants]
+    assert not script.model.flows[7].listed
+    assert script.model.flows[7].backlog == 5000
+    script.read_all_state([7, 8])
+
+
 def make_traffic():
     script = Script("traffic")
     basic_traffic(script)
@@ -621,6 +720,7 @@ def make_traffic():
     qos_changes(script)
     long_grants(script)
     empty_maps(script)
+    disabled_while_listed(script)
     script.read_counters()
     return script
 
@@ -1377,6 +1477,30 @@ def make_reset_core():
         script.trigger()
         script.read_all_state(flows)
 
+    # A MAP of 120 beats cut after beat 40 while the receiver runs on. The
+    # next MAP's map_first drops the cut one.
+    script.note(48)
+    script.setup(minislots=400, contention=3, ranging=2, frame=8,
+                 table=uniform_table([100, 100, 100, 100], words=8))
+    flows = list(range(160, 395))
+    for index, flow in enumerate(flows):
+        script.qos_write(flow, qos(sid=0x1000 + flow, priority=index % 8,
+                                   profile=index % 4, enable=1, rate=0xFFFF,
+                                   burst=0x1000, quantum=200))
+    script.wait_cfg()
+    script.refill(1)
+    for flow in flows:
+        script.request(flow, 60 + flow % 37)
+    script.settle()
+    result = script.trigger(wait=False)
+    assert len(result.stream()) == 120
+    script.reset_assert(beats=40)
+    script.reset_release(cycles=3)
+    flows = short_traffic(script, 140, count=9)
+    script.trigger()
+    script.emit(MAP_DROPS, 1)
+    script.read_all_state(flows)
+
     # Response cut by the reset
     script.note(41)
     flows = short_traffic(script, 60)
@@ -1409,6 +1533,11 @@ def make_reset_core():
     script.trigger()
     script.read_all_state(flows)
     script.read_counters()
+
+    # Timestamp reset cases from a fresh core
+    script.reset_assert()
+    script.reset_release()
+    timestamp_reset(script)
     return script
 
 
@@ -1416,8 +1545,7 @@ def make_reset_core():
 # Timestamp reset alone
 # ---------------------------------------------------------------
 
-def make_reset_ts():
-    script = Script("reset_ts")
+def timestamp_reset(script):
     flows = short_traffic(script, 100)
     probe = 140
     script.qos_write(probe, qos(sid=0x140, priority=3, profile=0, enable=0,
@@ -1473,6 +1601,36 @@ def make_reset_ts():
     script.reg_read(um.MAP_NEXT)
     script.wait_cfg()
 
+    # Each sample is in TS_LAST six core cycles after its clk_ts edge
+    script.note(53)
+    for index in range(6):
+        value = script.ts + 0x31 + 0x1111 * index
+        script.ts = value
+        script.emit(TS_TAKE, 6, 0, value)
+        refill, start = script.model.sample(value)
+        assert not refill and start is None
+        script.reg_read(um.TS_LAST)
+        script.wait_cfg()
+
+    # Timestamp reset at 16 phases after the last clk_ts edge before it.
+    # The sample presented during the reset would start a MAP if taken.
+    script.note(54)
+    script.reg_write(um.MAP_PERIOD, 0x100)
+    script.reg_write(um.MAP_NEXT, 0x40000000)
+    script.reg_write(um.CTRL, 1)
+    script.wait_cfg()
+    for step in range(16):
+        before = 0x00012300 + 2 * step
+        script.emit(TS_RESET_AT, 61 * step, before, 0x7FFFFF00 + step)
+        script.ts = before
+        refill, start = script.model.sample(before)
+        assert not refill and start is None
+        script.reg_read(um.TS_LAST)
+        script.reg_read(um.MAP_COUNT)
+        script.wait_cfg()
+    script.reg_write(um.CTRL, 0)
+    script.wait_cfg()
+
     # Reset during periodic MAPs and flooding requests
     script.note(51)
     script.reg_write(um.MAP_PERIOD, 24)
@@ -1500,7 +1658,6 @@ def make_reset_ts():
     script.reg_write(um.CTRL, 0)
     script.wait_cfg()
     script.emit(CONSERVE, 0, 511)
-    return script
 
 
 # ---------------------------------------------------------------
@@ -1612,6 +1769,178 @@ def make_random():
 
 
 # ---------------------------------------------------------------
+# Capacity-table update across MAP starts
+# ---------------------------------------------------------------
+
+def profile_table(rates, words=100):
+    return [um.make_capacity([(index + 1) * rate for rate in rates])
+            for index in range(words)]
+
+
+def carried(table, frame, profile, minislot):
+    """Bytes of minislots 0 to minislot of a MAP under the table"""
+    if minislot < 0:
+        return 0
+    total = table[frame - 1] >> 16 * profile & 0xFFFF
+    word = table[minislot % frame] >> 16 * profile & 0xFFFF
+    return (minislot // frame) * total + word
+
+
+def fits_table(grant, minislots, table, frame):
+    """The grant's minislots are the fewest that carry its bytes under the
+    table, or the grant is cut at the end of the MAP with what they carry."""
+    base = carried(table, frame, grant.profile, grant.offset - 1)
+    end = grant.offset + grant.minislots
+    whole = carried(table, frame, grant.profile, end - 1) - base
+    if whole == grant.size and end == minislots:
+        return True
+    short = carried(table, frame, grant.profile, end - 2) - base
+    return whole >= grant.size and (grant.minislots == 1
+                                    or short < grant.size)
+
+
+def rising_path(grant, table, frame):
+    """Every minislot of the grant carries 1 to 1,023 bytes, as the
+    datasheet requires of a table, so that the packer's result is defined
+    even where the table mixes old and new words."""
+    return all(1 <= carried(table, frame, grant.profile, minislot)
+               - carried(table, frame, grant.profile, minislot - 1) <= 1023
+               for minislot in range(grant.offset,
+                                     grant.offset + grant.minislots))
+
+
+def pair_tables(script, old, new, mode):
+    for which, table in enumerate((old, new)):
+        for address, word in enumerate(table):
+            script.emit(TABLE_PAIR, address | which << 8, 0, word)
+    script.mode(MODE_TABLE_PAIR, mode)
+
+
+def update_traffic(script, flows, round_index):
+    for index, flow in enumerate(flows):
+        script.request(flow, 420 + 137 * ((index + round_index) % 7))
+    script.settle()
+
+
+def make_table_update():
+    script = Script("table_update")
+    old = profile_table([100, 100, 100, 70])
+    raised = profile_table([100, 200, 100, 70])
+    flows = [150 + index for index in range(14)]
+
+    def configure():
+        script.setup(minislots=260, contention=3, ranging=2, frame=100,
+                     table=old)
+        for index, flow in enumerate(flows):
+            script.qos_write(flow, qos(sid=0x150 + index,
+                                       priority=7 - index % 4,
+                                       profile=(0, 1, 1, 1)[index % 4],
+                                       enable=1, rate=0xFFFF, burst=0xFFFF,
+                                       quantum=300 + 61 * index))
+        script.wait_cfg()
+        script.refill(4)
+
+    # Unbracketed: MAPs between the packets read old and new words
+    # together, which the datasheet leaves undefined, so the pair check
+    # must report at least one grant that fits neither table.
+    script.note(70)
+    configure()
+    update_traffic(script, flows, 0)
+    script.trigger()
+    pair_tables(script, old, raised, PAIR_COUNT)
+    misses = 0
+    for round_index, (first, last) in enumerate(((0, 33), (33, 66),
+                                                  (66, 100))):
+        for address in range(first, last):
+            script.cap_write(address, raised[address])
+        script.wait_cfg()
+        update_traffic(script, flows, round_index + 1)
+        mixed = list(script.model.capacity[:100])
+        result = script.free_trigger(follow=True)
+        misses += len([grant for grant in result.grants
+                       if rising_path(grant, mixed, 100)
+                       and not fits_table(grant, result.minislots, old, 100)
+                       and not fits_table(grant, result.minislots, raised,
+                                          100)])
+    assert misses >= 1
+    script.emit(PAIR_MISSES, 1)
+    script.mode(MODE_TABLE_PAIR, PAIR_OFF)
+    script.emit(CONSERVE, flows[0], flows[-1])
+    script.reset_assert()
+    script.reset_release()
+
+    # Bracketed by CTRL bit 2: the start that falls due during the update
+    # is made at the clear, with the new table
+    script.note(71)
+    configure()
+    update_traffic(script, flows, 0)
+    result = script.trigger()
+    assert not result.closed
+    pair_tables(script, old, raised, PAIR_HOLDS)
+    update_traffic(script, flows, 1)
+
+    def writes(first, last):
+        def step(script):
+            for address in range(first, last):
+                script.cap_write(address, raised[address])
+            script.wait_cfg()
+        return step
+    result = script.held_trigger([writes(0, 33), writes(33, 66),
+                                  writes(66, 100)])
+    assert not result.closed
+    assert all(fits_table(grant, result.minislots, raised, 100)
+               for grant in result.grants)
+    update_traffic(script, flows, 2)
+    script.trigger()
+    script.read_all_state(flows)
+    script.mode(MODE_TABLE_PAIR, PAIR_OFF)
+    script.read_counters()
+    return script
+
+
+# ---------------------------------------------------------------
+# Sixteen equal flows, room for eight
+# ---------------------------------------------------------------
+
+FAIR_WINDOW = 4
+
+
+def make_fairness():
+    script = Script("fairness")
+    script.setup(minislots=486, contention=4, ranging=2, frame=16,
+                 deficit_max=0, table=uniform_table([50, 60, 70, 80],
+                                                    words=16))
+    flows = list(range(1, 17))
+    for flow in flows:
+        script.qos_write(flow, qos(sid=0x400 + flow, priority=4, profile=0,
+                                   enable=1, rate=0xFFFF, burst=0xFFFF,
+                                   quantum=3000))
+
+    # Flows at priority 7 with no quantum get nothing in pass 1 and take
+    # the pass-2 grants still in flight after the close, so that the grants
+    # of priority 4 in flight are those of the flows not yet served
+    absorbers = list(range(20, 28))
+    for flow in absorbers:
+        script.qos_write(flow, qos(sid=0x420 + flow, priority=7, profile=1,
+                                   enable=1, rate=0xFFFF, burst=0xFFFF,
+                                   quantum=0))
+    script.wait_cfg()
+    script.refill(6)
+    for flow in flows + absorbers:
+        script.request(flow, 0xFFFF)
+    script.settle()
+    script.emit(FAIRNESS, flows[0], flows[-1] | FAIR_WINDOW << 16)
+    result = script.trigger()
+    assert result.closed and len(result.grants) == 8
+    for _ in range(11):
+        script.free_trigger()
+    script.emit(FAIRNESS, 0, 0)
+    script.emit(CONSERVE, flows[0], flows[-1])
+    script.read_counters()
+    return script
+
+
+# ---------------------------------------------------------------
 # Entry
 # ---------------------------------------------------------------
 
@@ -1620,7 +1949,7 @@ def main():
     scripts = [make_workload(), make_traffic(), make_config(),
                make_overflow(), make_backpressure(), make_zero_credit(),
                make_same_flow(), make_one_node(), make_reset_core(),
-               make_reset_ts(), make_random()]
+               make_random(), make_table_update(), make_fairness()]
     for script in scripts:
         script.write()
         print("%-14s %6d lines  %3d MAPs" % (script.name, len(script.lines),

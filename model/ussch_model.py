@@ -9,6 +9,7 @@ FLOWS = 512
 PRIORITIES = 8
 TABLE_WORDS = 256
 IE_LIMIT = 253
+RECORD_SIZE = 16
 BACKLOG_MAX = (1 << 20) - 1
 COUNTER_MAX = 0xFFFF
 
@@ -42,7 +43,7 @@ MAP_COUNT = 0x00A
 REQ_DROPS = 0x00B
 CFG_ERRORS = 0x00C
 ID_VALUE = 0x55C40001
-WRITE_MASK = {CTRL: 0x3, MAP_PERIOD: 0xFFFF, MAP_NEXT: 0xFFFFFFFF,
+WRITE_MASK = {CTRL: 0x7, MAP_PERIOD: 0xFFFF, MAP_NEXT: 0xFFFFFFFF,
               MAP_MINISLOTS: 0xFFF, REGIONS: 0xFFFF, FRAME_LEN: 0x1FF,
               DEFICIT_MAX: 0xFFFF}
 READ_ONLY = (ID, STATUS, TS_LAST, MAP_COUNT, REQ_DROPS, CFG_ERRORS)
@@ -168,6 +169,12 @@ class MapResult:
             words.append(high << 32 | low)
         return words
 
+    def stream(self):
+        """Beats with their map_first and map_last flags"""
+        words = self.beats()
+        return [(index == 0, index == len(words) - 1, word)
+                for index, word in enumerate(words)]
+
     def descriptors(self):
         return [grant.descriptor() for grant in self.grants]
 
@@ -190,6 +197,7 @@ class Ussch:
         self.registers = {CTRL: 0, MAP_PERIOD: 0, MAP_NEXT: 0,
                           MAP_MINISLOTS: 0, REGIONS: 0, FRAME_LEN: 0x100,
                           DEFICIT_MAX: 0xFFFF}
+        self.record = []
         self.ts_valid = 0
         self.ts_last = 0
         self.sequence = 0
@@ -200,7 +208,7 @@ class Ussch:
     def snapshot(self):
         return (tuple(flow.key() for flow in self.flows),
                 tuple(tuple(tuple(sub) for sub in prio) for prio in self.lists),
-                tuple(self.toggle))
+                tuple(self.toggle), tuple(self.record))
 
     # Eligibility and pushes
     def eligible(self, index):
@@ -274,6 +282,33 @@ class Ussch:
             flow.listed = 0
         return size
 
+    # Pass-1 visit of a recorded flow, which pops nothing
+    def visit_recorded(self, index):
+        fields = qos_fields(self.qos[index])
+        flow = self.flows[index]
+        size = 0
+        if self.eligible(index):
+            size = min(flow.backlog, flow.credit >> 4,
+                       flow.deficit + fields["quantum"])
+            flow.backlog -= size
+            flow.credit -= size * 16
+            flow.deficit = min(flow.deficit + fields["quantum"] - size,
+                               self.registers[DEFICIT_MAX])
+            if flow.backlog == 0:
+                flow.deficit = 0
+        pushed = not flow.listed and self.eligible(index)
+        if pushed:
+            self.push(index)
+        return size, pushed
+
+    # Popped flow already visited from the record in this MAP
+    def skip(self, index):
+        if self.eligible(index):
+            self.push(index)
+            return True
+        self.flows[index].listed = 0
+        return False
+
     # Capacity table
     def cumulative(self, minislot, profile, frame, total):
         if minislot < 0:
@@ -294,16 +329,26 @@ class Ussch:
         if self.registers[CTRL] & 2 and not first \
                 and (value >> 10 & 1) != (previous >> 10 & 1):
             refill = True
-        start = None
-        if self.registers[CTRL] & 1 \
-                and signed32(value - self.registers[MAP_NEXT]) >= 0:
-            start = self.registers[MAP_NEXT]
-            self.registers[MAP_NEXT] = (start + self.registers[MAP_PERIOD]) \
+        return refill, self.due()
+
+    def due(self, take=True):
+        """MAP start, if one is due and CTRL bit 2 does not hold it back.
+        A start held back is made when the bit is cleared."""
+        registers = self.registers
+        if not self.ts_valid or registers[CTRL] & 5 != 1 \
+                or signed32(self.ts_last - registers[MAP_NEXT]) < 0:
+            return None
+        start = registers[MAP_NEXT]
+        if take:
+            registers[MAP_NEXT] = (start + registers[MAP_PERIOD]) \
                 & 0xFFFFFFFF
-        return refill, start
+        return start
 
     # MAP build: walk, grants, packing
     def build_map(self, timestamp, extra=0):
+        """Builds one MAP. extra is the number of pops and record visits
+        still in flight when the MAP closes, whose grants are returned
+        whole."""
         result = MapResult()
         result.sequence = self.sequence
         result.timestamp = timestamp
@@ -318,68 +363,109 @@ class Ussch:
             result.ies.append(make_ie(0x3FFF, 3, contention))
         start = contention + ranging
         totals = None
-        late_pops = 0
+        late = 0
+        recorded = set()
 
+        def in_flight():
+            nonlocal late
+            if not result.closed:
+                return True
+            if late >= extra:
+                return False
+            late += 1
+            return True
+
+        def place(index, size, second, priority):
+            nonlocal start, totals
+            if size == 0:
+                return
+            if result.closed:
+                result.returns.append((index, size, second, priority))
+                return
+            fields = qos_fields(self.qos[index])
+            profile = fields["profile"]
+            if totals is None:
+                totals = [self.cumulative(frame - 1, p, frame, 0)
+                          for p in range(4)]
+            total = totals[profile]
+            base = self.cumulative(start - 1, profile, frame, total)
+            count = 1
+            while self.cumulative(start + count - 1, profile, frame,
+                                  total) - base < size:
+                count += 1
+            placed = size
+            if start + count > total_minislots:
+                count = total_minislots - start
+                placed = self.cumulative(total_minislots - 1, profile, frame,
+                                         total) - base
+            grant = Grant(index, placed, start, count, profile, second,
+                          result.sequence, fields["sid"])
+            result.grants.append(grant)
+            result.ies.append(make_ie(fields["sid"], IUC_OF_PROFILE[profile],
+                                      start))
+            start += count
+            if placed < size:
+                result.returns.append((index, size - placed, second, None))
+            if start >= total_minislots \
+                    or len(result.grants) >= IE_LIMIT:
+                result.closed = True
+
+        def note(index, second, size, pushed, priority, kind):
+            result.visits.append((index, second, size, pushed, priority,
+                                  qos_fields(self.qos[index])["priority"],
+                                  kind))
+
+        stopped = False
         for second in (0, 1):
             for priority in range(PRIORITIES - 1, -1, -1):
                 sub = self.lists[priority]
                 remaining = [len(sub[0]), len(sub[1])]
+
+                # Recorded flows of this priority ahead of the pops
+                if not second:
+                    for entry in [entry for entry in self.record
+                                  if entry[1] == priority]:
+                        if not in_flight():
+                            stopped = True
+                            break
+                        self.record.remove(entry)
+                        index = entry[0]
+                        size, pushed = self.visit_recorded(index)
+                        recorded.add(index)
+                        note(index, second, size, pushed, priority, "record")
+                        place(index, size, second, priority)
+                if stopped:
+                    break
+
                 turn = 0
                 while remaining[0] + remaining[1] > 0:
-                    if result.closed:
-                        if late_pops >= extra:
-                            break
-                        late_pops += 1
+                    if not in_flight():
+                        stopped = True
+                        break
                     if remaining[turn] == 0:
                         turn ^= 1
                     index = sub[turn].popleft()
                     remaining[turn] -= 1
                     turn ^= 1
+                    if not second and index in recorded:
+                        pushed = self.skip(index)
+                        note(index, second, 0, pushed, priority, "skip")
+                        continue
                     size = self.visit(index, second)
-                    result.visits.append((index, second, size,
-                                          self.flows[index].listed, priority,
-                                          qos_fields(self.qos[index])
-                                          ["priority"]))
-                    if size == 0:
-                        continue
-                    if result.closed:
-                        result.returns.append((index, size, second))
-                        continue
-                    fields = qos_fields(self.qos[index])
-                    profile = fields["profile"]
-                    if totals is None:
-                        totals = [self.cumulative(frame - 1, p, frame, 0)
-                                  for p in range(4)]
-                    base = self.cumulative(start - 1, profile, frame,
-                                           totals[profile])
-                    count = 1
-                    while self.cumulative(start + count - 1, profile, frame,
-                                          totals[profile]) - base < size:
-                        count += 1
-                    placed = size
-                    if start + count > total_minislots:
-                        count = total_minislots - start
-                        placed = self.cumulative(total_minislots - 1, profile,
-                                                 frame, totals[profile]) - base
-                    grant = Grant(index, placed, start, count, profile, second,
-                                  result.sequence, fields["sid"])
-                    result.grants.append(grant)
-                    result.ies.append(make_ie(fields["sid"],
-                                              IUC_OF_PROFILE[profile], start))
-                    start += count
-                    if placed < size:
-                        result.returns.append((index, size - placed, second))
-                    if start >= total_minislots \
-                            or len(result.grants) >= IE_LIMIT:
-                        result.closed = True
-                if result.closed and late_pops >= extra:
+                    note(index, second, size, self.flows[index].listed,
+                         priority, "pop")
+                    place(index, size, second, priority)
+                if stopped:
                     break
-            if result.closed and late_pops >= extra:
+            if stopped:
                 break
 
-        # Returns reach the engine after the pops already in flight
-        for index, size, second in result.returns:
+        # Returns reach the engine after the pops already in flight. Grants
+        # returned whole are recorded, cut remainders are not.
+        for index, size, second, priority in result.returns:
             self.give_back(index, size, second)
+            if priority is not None and len(self.record) < RECORD_SIZE:
+                self.record.append((index, priority))
 
         result.ies.append(make_ie(0, 7, start))
         self.sequence = (self.sequence + 1) & 0xFF

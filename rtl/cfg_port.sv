@@ -18,6 +18,7 @@ module cfg_port (
 
   output logic        cfg_map_en,
   output logic        cfg_refill_en,
+  output logic        cfg_table_update,
   output logic [31:0] cfg_map_next,
   output logic [11:0] cfg_map_minislots,
   output logic [7:0]  cfg_cont_len,
@@ -268,7 +269,7 @@ module cfg_port (
   // Registers
   // ---------------------------------------------------------------------------
 
-  logic [1:0]  control;
+  logic [2:0]  control;
   logic [15:0] cfg_map_period;
   logic [15:0] regions;
   logic [15:0] map_count;
@@ -279,7 +280,7 @@ module cfg_port (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control           <= 2'd0;
+      control           <= 3'd0;
       cfg_map_period    <= 16'd0;
       cfg_map_next      <= 32'd0;
       cfg_map_minislots <= 12'd0;
@@ -293,7 +294,7 @@ module cfg_port (
       end
       if (register_write) begin
         case (packet_address[3:0])
-          4'd1:    control           <= payload_low[1:0];
+          4'd1:    control           <= payload_low[2:0];
           4'd2:    cfg_map_period    <= payload_low[15:0];
           4'd3:    cfg_map_next      <= payload_low;
           4'd4:    cfg_map_minislots <= payload_low[11:0];
@@ -307,10 +308,11 @@ module cfg_port (
     end
   end
 
-  assign cfg_map_en    = control[0];
-  assign cfg_refill_en = control[1];
-  assign cfg_cont_len  = regions[7:0];
-  assign cfg_rang_len  = regions[15:8];
+  assign cfg_map_en       = control[0];
+  assign cfg_refill_en    = control[1];
+  assign cfg_table_update = control[2];
+  assign cfg_cont_len     = regions[7:0];
+  assign cfg_rang_len     = regions[15:8];
 
   // Counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -334,7 +336,7 @@ module cfg_port (
   always_comb begin
     case (packet_address[3:0])
       4'd0:    register_value = BLOCK_ID;
-      4'd1:    register_value = {30'd0, control};
+      4'd1:    register_value = {29'd0, control};
       4'd2:    register_value = {16'd0, cfg_map_period};
       4'd3:    register_value = cfg_map_next;
       4'd4:    register_value = {20'd0, cfg_map_minislots};

@@ -24,6 +24,8 @@ module flow_engine (
   output logic        vi_ready,
   input  logic [8:0]  vi_flow,
   input  logic        vi_pass,
+  input  logic [1:0]  vi_kind,
+  input  logic [2:0]  vi_prio,
   input  logic [3:0]  popped_valid,
   input  logic [35:0] popped_flow,
 
@@ -33,6 +35,7 @@ module flow_engine (
   output logic [13:0] vr_sid,
   output logic [1:0]  vr_profile,
   output logic        vr_pass,
+  output logic [2:0]  vr_prio,
   output logic [15:0] vr_bytes,
 
   input  logic        rt_valid,
@@ -61,6 +64,10 @@ module flow_engine (
   localparam logic [2:0] OP_QOS_WRITE  = 3'd4;
   localparam logic [2:0] OP_QOS_READ   = 3'd5;
   localparam logic [2:0] OP_STATE_READ = 3'd6;
+
+  localparam logic [1:0] VISIT_NORMAL = 2'd0;
+  localparam logic [1:0] VISIT_RECORD = 2'd1;
+  localparam logic [1:0] VISIT_SKIP   = 2'd2;
 
   localparam int HISTORY    = 3;
   localparam int STATE_BITS = 57;
@@ -101,6 +108,8 @@ module flow_engine (
   logic [2:0]  read_op;
   logic [8:0]  read_flow;
   logic        read_pass;
+  logic [1:0]  read_kind;
+  logic [2:0]  read_visit_prio;
   logic [19:0] read_bytes;
   logic        read_new_enable;
   logic [2:0]  read_new_prio;
@@ -271,6 +280,8 @@ module flow_engine (
   logic [2:0]  align_op;
   logic [8:0]  align_flow;
   logic        align_pass;
+  logic [1:0]  align_kind;
+  logic [2:0]  align_visit_prio;
   logic [19:0] align_bytes;
   logic        align_new_enable;
   logic [2:0]  align_new_prio;
@@ -290,6 +301,8 @@ module flow_engine (
       read_op         <= OP_REQUEST;
       read_flow       <= '0;
       read_pass       <= 1'b0;
+      read_kind       <= VISIT_NORMAL;
+      read_visit_prio <= '0;
       read_bytes      <= '0;
       read_new_enable <= 1'b0;
       read_new_prio   <= '0;
@@ -298,6 +311,8 @@ module flow_engine (
       read_op         <= entry_op;
       read_flow       <= entry_flow;
       read_pass       <= entry_pass;
+      read_kind       <= vi_kind;
+      read_visit_prio <= vi_prio;
       read_bytes      <= entry_bytes;
       read_new_enable <= acc_wdata[44];
       read_new_prio   <= acc_wdata[49:47];
@@ -319,6 +334,8 @@ module flow_engine (
       align_op           <= OP_REQUEST;
       align_flow         <= '0;
       align_pass         <= 1'b0;
+      align_kind         <= VISIT_NORMAL;
+      align_visit_prio   <= '0;
       align_bytes        <= '0;
       align_new_enable   <= 1'b0;
       align_new_prio     <= '0;
@@ -330,6 +347,8 @@ module flow_engine (
       align_op              <= read_op;
       align_flow            <= read_flow;
       align_pass            <= read_pass;
+      align_kind            <= read_kind;
+      align_visit_prio      <= read_visit_prio;
       align_bytes           <= read_bytes;
       align_new_enable      <= read_new_enable;
       align_new_prio        <= read_new_prio;
@@ -438,6 +457,18 @@ module flow_engine (
   assign backlog_empties        = backlog_within_credit && backlog_within_quantum;
   assign credit_empties         = credit_within_backlog && credit_within_quantum;
 
+  // Listing after a visit, set here so that the decision stage only picks
+  // it. A record visit pops nothing, so a listed flow keeps its place, and a
+  // skip visit grants nothing.
+  logic record_listed;
+  logic visit_push;
+  logic visit_listed;
+
+  assign record_listed = (align_kind == VISIT_RECORD) && operand.listed;
+  assign visit_push    = visit_eligible
+                      && ((align_kind == VISIT_SKIP) || (!backlog_empties && !credit_empties && !record_listed));
+  assign visit_listed  = visit_push || record_listed;
+
   // Sums of the operations other than VISIT, before saturation
   flow_state_t added_state;
   logic        adds_backlog;
@@ -483,6 +514,7 @@ module flow_engine (
 
   logic [2:0]  decide_op;
   logic        decide_pass;
+  logic [2:0]  decide_visit_prio;
   flow_state_t decide_state;
   logic [15:0] decide_quantum;
   logic [16:0] decide_quantum_left;
@@ -493,7 +525,8 @@ module flow_engine (
   logic        decide_grants;
   logic        decide_take_backlog;
   logic        decide_take_credit;
-  logic        decide_keeps_eligible;
+  logic        decide_visit_push;
+  logic        decide_visit_listed;
   logic        decide_backlog_full;
   logic        decide_credit_full;
   logic        decide_deficit_full;
@@ -505,6 +538,7 @@ module flow_engine (
       decide_op             <= OP_REQUEST;
       decide_flow           <= '0;
       decide_pass           <= 1'b0;
+      decide_visit_prio     <= '0;
       decide_state          <= '0;
       decide_quantum        <= '0;
       decide_quantum_left   <= '0;
@@ -515,7 +549,8 @@ module flow_engine (
       decide_grants         <= 1'b0;
       decide_take_backlog   <= 1'b0;
       decide_take_credit    <= 1'b0;
-      decide_keeps_eligible <= 1'b0;
+      decide_visit_push     <= 1'b0;
+      decide_visit_listed   <= 1'b0;
       decide_backlog_full   <= 1'b0;
       decide_credit_full    <= 1'b0;
       decide_deficit_full   <= 1'b0;
@@ -525,6 +560,7 @@ module flow_engine (
       decide_op             <= align_op;
       decide_flow           <= align_flow;
       decide_pass           <= align_pass;
+      decide_visit_prio     <= align_visit_prio;
       decide_state          <= added_state;
       decide_quantum        <= deficit_quantum;
       decide_quantum_left   <= quantum_over_credit[16:0];
@@ -532,10 +568,11 @@ module flow_engine (
       decide_prio           <= qos_prio;
       decide_sid            <= qos_sid;
       decide_profile        <= qos_profile;
-      decide_grants         <= align_op == OP_VISIT && visit_eligible;
+      decide_grants         <= align_op == OP_VISIT && visit_eligible && (align_kind != VISIT_SKIP);
       decide_take_backlog   <= backlog_empties;
       decide_take_credit    <= !backlog_empties && credit_within_quantum;
-      decide_keeps_eligible <= qos_enable && !backlog_empties && !credit_empties;
+      decide_visit_push     <= visit_push;
+      decide_visit_listed   <= visit_listed;
       decide_backlog_full   <= adds_backlog && backlog_sum[20];
       decide_credit_full    <= adds_credit && credit_room[21];
       decide_deficit_full   <= adds_deficit && deficit_room[17];
@@ -594,11 +631,11 @@ module flow_engine (
 
   always_comb begin
     if (decide_op == OP_VISIT) begin
-      push_now           = decide_grants && decide_keeps_eligible;
+      push_now           = decide_visit_push;
       next_state         = decide_state;
       next_state.backlog = decide_state.backlog - {4'd0, grant};
       next_state.credit  = {decide_state.credit[19:4] - grant, decide_state.credit[3:0]};
-      next_state.listed  = push_now;
+      next_state.listed  = decide_visit_listed;
       if (!decide_grants) begin
         next_state.deficit = decide_state.deficit;
       end else if (decide_take_backlog) begin
@@ -635,6 +672,7 @@ module flow_engine (
       vr_sid      <= '0;
       vr_profile  <= '0;
       vr_pass     <= 1'b0;
+      vr_prio     <= '0;
       vr_bytes    <= '0;
     end else begin
       write_valid <= decide_valid;
@@ -649,6 +687,7 @@ module flow_engine (
       vr_sid      <= decide_sid;
       vr_profile  <= decide_profile;
       vr_pass     <= decide_pass;
+      vr_prio     <= decide_visit_prio;
       vr_bytes    <= grant;
     end
   end

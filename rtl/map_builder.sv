@@ -21,6 +21,7 @@ module map_builder (
   output logic        map_valid,
   input  logic        map_ready,
   output logic [63:0] map_data,
+  output logic        map_first,
   output logic        map_last
 );
 
@@ -124,12 +125,14 @@ module map_builder (
   logic [31:0]       low_word;
   logic              beat_push;
   logic [63:0]       beat_push_data;
+  logic              beat_push_first;
   logic              beat_push_last;
   logic              beat_pop;
   logic [1:0]        beat_count;
   logic [1:0]        beat_reserved;
   logic              beat_room;
   logic [63:0]       beat_data [BEATS];
+  logic [BEATS-1:0]  beat_first;
   logic [BEATS-1:0]  beat_last;
   logic [1:0]        beat_slot;
   logic [51:0]       stream_header;
@@ -147,13 +150,15 @@ module map_builder (
 
   // Beat assembly
   always_comb begin
-    beat_push      = header_push;
-    beat_push_data = {stream_header[51:44], 8'h00, 4'h0, stream_header[43:32], stream_header[31:0]};
-    beat_push_last = 1'b0;
+    beat_push       = header_push;
+    beat_push_data  = {stream_header[51:44], 8'h00, 4'h0, stream_header[43:32], stream_header[31:0]};
+    beat_push_first = 1'b1;
+    beat_push_last  = 1'b0;
     if (read_two_valid && (read_two_odd || read_two_last)) begin
-      beat_push      = 1'b1;
-      beat_push_data = read_two_odd ? {read_data, low_word} : {32'd0, read_data};
-      beat_push_last = read_two_last;
+      beat_push       = 1'b1;
+      beat_push_data  = read_two_odd ? {read_data, low_word} : {32'd0, read_data};
+      beat_push_first = 1'b0;
+      beat_push_last  = read_two_last;
     end
   end
 
@@ -223,20 +228,24 @@ module map_builder (
   assign beat_pop  = map_valid && map_ready;
   assign map_valid = (beat_count != 2'd0);
   assign map_data  = beat_data[0];
+  assign map_first = beat_first[0];
   assign map_last  = beat_last[0];
   assign beat_slot = beat_count - {1'b0, beat_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= 2'd0;
+      beat_first <= '0;
       beat_last  <= '0;
     end else begin
       beat_count <= beat_count + {1'b0, beat_push} - {1'b0, beat_pop};
       if (beat_pop) begin
-        beat_last <= {1'b0, beat_last[BEATS-1:1]};
+        beat_first <= {1'b0, beat_first[BEATS-1:1]};
+        beat_last  <= {1'b0, beat_last[BEATS-1:1]};
       end
       if (beat_push) begin
-        beat_last[beat_slot] <= beat_push_last;
+        beat_first[beat_slot] <= beat_push_first;
+        beat_last[beat_slot]  <= beat_push_last;
       end
     end
   end

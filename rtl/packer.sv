@@ -23,6 +23,7 @@ module packer #(
   input  logic [13:0] pg_sid,
   input  logic [1:0]  pg_profile,
   input  logic        pg_pass,
+  input  logic [2:0]  pg_prio,
   input  logic [15:0] pg_bytes,
   input  logic        walk_end,
 
@@ -44,6 +45,10 @@ module packer #(
   output logic [8:0]  rt_flow,
   output logic [15:0] rt_bytes,
   output logic        rt_pass,
+
+  output logic        returned_valid,
+  output logic [8:0]  returned_flow,
+  output logic [2:0]  returned_prio,
 
   input  logic        cap_valid,
   output logic        cap_ready,
@@ -537,7 +542,7 @@ module packer #(
   // Grant input buffer
   // ---------------------------------------------------------------------------
 
-  logic [41:0] input_word [2];
+  logic [44:0] input_word [2];
   logic [1:0]  input_count;
   logic        input_push;
   logic        input_pop;
@@ -557,12 +562,12 @@ module packer #(
 
   always_ff @(posedge clk) begin
     if (head_from_port) begin
-      input_word[0] <= {pg_flow, pg_sid, pg_profile, pg_pass, pg_bytes};
+      input_word[0] <= {pg_prio, pg_flow, pg_sid, pg_profile, pg_pass, pg_bytes};
     end else if (input_pop) begin
       input_word[0] <= input_word[1];
     end
     if (input_push && !head_from_port) begin
-      input_word[1] <= {pg_flow, pg_sid, pg_profile, pg_pass, pg_bytes};
+      input_word[1] <= {pg_prio, pg_flow, pg_sid, pg_profile, pg_pass, pg_bytes};
     end
   end
 
@@ -586,6 +591,7 @@ module packer #(
   logic [13:0]          grant_sid;
   logic [1:0]           grant_profile;
   logic                 grant_pass;
+  logic [2:0]           grant_prio;
   logic [15:0]          grant_bytes;
   logic [16:0]          grant_target;
   logic [11:0]          grant_consumed;
@@ -762,7 +768,7 @@ module packer #(
 
   always_ff @(posedge clk) begin
     if (input_pop) begin
-      {grant_flow, grant_sid, grant_profile, grant_pass, grant_bytes} <= input_word[0];
+      {grant_prio, grant_flow, grant_sid, grant_profile, grant_pass, grant_bytes} <= input_word[0];
       grant_consumed <= 12'd0;
     end else if (do_continue) begin
       grant_consumed <= grant_consumed + 12'(PACKER_WINDOW);
@@ -821,6 +827,7 @@ module packer #(
   logic [13:0]          result_sid;
   logic [1:0]           result_profile;
   logic                 result_pass;
+  logic [2:0]           result_prio;
   logic [15:0]          result_bytes;
   logic [15:0]          result_returned;
   logic [11:0]          result_consumed;
@@ -860,6 +867,7 @@ module packer #(
       result_sid           <= grant_sid;
       result_profile       <= grant_profile;
       result_pass          <= grant_pass;
+      result_prio          <= grant_prio;
       result_bytes         <= grant_bytes;
       result_returned      <= closed ? grant_bytes : cut_returned;
       result_consumed      <= grant_consumed;
@@ -978,6 +986,22 @@ module packer #(
       end else begin
         rt_word[1] <= rt_push_word;
       end
+    end
+  end
+
+  // Grants returned whole, for the record of returned flows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned_valid <= 1'b0;
+    end else begin
+      returned_valid <= rt_push && (result_action == ACTION_RETURN);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rt_push) begin
+      returned_flow <= result_flow;
+      returned_prio <= result_prio;
     end
   end
 

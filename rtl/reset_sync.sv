@@ -5,7 +5,7 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic scan_en,
+  input  logic scan_mode,
   output logic rst_out_n
 );
 
@@ -22,8 +22,9 @@ module reset_sync (
     end
   end
 
-  // The port drives the reset directly while scan_en is high, because
-  // shifting through the two flops must never reset the logic behind them.
-  assign rst_out_n = scan_en ? rst_in_n : stage_two;
+  // The port drives the reset directly in test mode, so that neither shift
+  // nor capture resets the logic behind the two flops. scan_en would not do,
+  // because it falls for each capture.
+  assign rst_out_n = scan_mode ? rst_in_n : stage_two;
 
 endmodule

@@ -16,10 +16,11 @@ module ts_sync (
   logic        held_valid;
   logic        held_toggle;
   logic        toggle_synced;
+  logic        valid_synced;
   logic        toggle_seen;
   logic [1:0]  arm_count;
   logic        armed;
-  logic        take;
+  logic        take_pending;
 
   // ---------------------------------------------------------------------------
   // Capture in clk_ts
@@ -50,28 +51,37 @@ module ts_sync (
     .q     (toggle_synced)
   );
 
+  bit_sync u_valid_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (held_valid),
+    .q     (valid_synced)
+  );
+
   // The synchronizer shows the true flag from the second edge after the
   // reset. Changes are ignored until the third, when toggle_seen holds a
   // real value, and a word held before the reset is never taken.
   assign armed = (arm_count == 2'd3);
 
-  // held_value and held_valid are stable for eleven core cycles after the
-  // flag changes, and are read only when the synchronized flag moves.
-  assign take = armed && (toggle_synced != toggle_seen) && held_valid;
-
+  // The two synchronized bits can change one cycle apart, so the valid bit
+  // is checked one cycle after the flag moves. A flag change caused by a
+  // timestamp reset then always meets a cleared valid bit. held_value is
+  // stable for eleven core cycles after the flag changes.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      arm_count   <= 2'd0;
-      toggle_seen <= 1'b0;
-      ts_take     <= 1'b0;
-      ts_word     <= 32'd0;
+      arm_count    <= 2'd0;
+      toggle_seen  <= 1'b0;
+      take_pending <= 1'b0;
+      ts_take      <= 1'b0;
+      ts_word      <= 32'd0;
     end else begin
       if (!armed) begin
         arm_count <= arm_count + 2'd1;
       end
-      toggle_seen <= toggle_synced;
-      ts_take     <= take;
-      if (take) begin
+      toggle_seen  <= toggle_synced;
+      take_pending <= armed && (toggle_synced != toggle_seen);
+      ts_take      <= take_pending && valid_synced;
+      if (take_pending && valid_synced) begin
         ts_word <= held_value;
       end
     end

@@ -32,6 +32,7 @@ module ussch #(
   output logic         map_valid,
   input  logic         map_ready,
   output logic [63:0]  map_data,
+  output logic         map_first,
   output logic         map_last,
 
   input  logic         thru_in_valid,
@@ -40,6 +41,7 @@ module ussch #(
   output logic [143:0] thru_out_data,
 
   input  logic         scan_en,
+  input  logic         scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -70,6 +72,8 @@ module ussch #(
   logic         vi_ready;
   logic [8:0]   vi_flow;
   logic         vi_pass;
+  logic [1:0]   vi_kind;
+  logic [2:0]   vi_prio;
   logic [3:0]   popped_valid;
   logic [35:0]  popped_flow;
 
@@ -79,6 +83,7 @@ module ussch #(
   logic [13:0]  vr_sid;
   logic [1:0]   vr_profile;
   logic         vr_pass;
+  logic [2:0]   vr_prio;
   logic [15:0]  vr_bytes;
 
   logic         rt_valid;
@@ -115,6 +120,7 @@ module ussch #(
   logic [13:0]  pg_sid;
   logic [1:0]   pg_profile;
   logic         pg_pass;
+  logic [2:0]   pg_prio;
   logic [15:0]  pg_bytes;
   logic         walk_end;
   logic         pk_closed;
@@ -128,9 +134,13 @@ module ussch #(
   logic         gd_ready;
   logic [63:0]  gd_data;
   logic         mb_free;
+  logic         returned_valid;
+  logic [8:0]   returned_flow;
+  logic [2:0]   returned_prio;
 
   logic         cfg_map_en;
   logic         cfg_refill_en;
+  logic         cfg_table_update;
   logic [31:0]  cfg_map_next;
   logic [11:0]  cfg_map_minislots;
   logic [7:0]   cfg_cont_len;
@@ -163,14 +173,14 @@ module ussch #(
   reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
-    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
     .rst_out_n (rst_n)
   );
 
   reset_sync u_ts_reset (
     .clk       (clk_ts),
     .rst_in_n  (rst_ts_n),
-    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
     .rst_out_n (rst_ts_sync_n)
   );
 
@@ -232,6 +242,8 @@ module ussch #(
     .vi_ready        (vi_ready),
     .vi_flow         (vi_flow),
     .vi_pass         (vi_pass),
+    .vi_kind         (vi_kind),
+    .vi_prio         (vi_prio),
     .popped_valid    (popped_valid),
     .popped_flow     (popped_flow),
     .vr_valid        (vr_valid),
@@ -240,6 +252,7 @@ module ussch #(
     .vr_sid          (vr_sid),
     .vr_profile      (vr_profile),
     .vr_pass         (vr_pass),
+    .vr_prio         (vr_prio),
     .vr_bytes        (vr_bytes),
     .rt_valid        (rt_valid),
     .rt_ready        (rt_ready),
@@ -285,6 +298,7 @@ module ussch #(
     .ts_word          (ts_word),
     .cfg_map_en       (cfg_map_en),
     .cfg_refill_en    (cfg_refill_en),
+    .cfg_table_update (cfg_table_update),
     .cfg_map_next     (cfg_map_next),
     .map_next_advance (map_next_advance),
     .refill_start     (refill_start),
@@ -300,16 +314,22 @@ module ussch #(
     .pg_sid           (pg_sid),
     .pg_profile       (pg_profile),
     .pg_pass          (pg_pass),
+    .pg_prio          (pg_prio),
     .pg_bytes         (pg_bytes),
     .walk_end         (walk_end),
     .pk_closed        (pk_closed),
     .pk_done          (pk_done),
     .pk_idle          (pk_idle),
     .mb_free          (mb_free),
+    .returned_valid   (returned_valid),
+    .returned_flow    (returned_flow),
+    .returned_prio    (returned_prio),
     .vi_valid         (vi_valid),
     .vi_ready         (vi_ready),
     .vi_flow          (vi_flow),
     .vi_pass          (vi_pass),
+    .vi_kind          (vi_kind),
+    .vi_prio          (vi_prio),
     .popped_valid     (popped_valid),
     .popped_flow      (popped_flow),
     .vr_valid         (vr_valid),
@@ -318,6 +338,7 @@ module ussch #(
     .vr_sid           (vr_sid),
     .vr_profile       (vr_profile),
     .vr_pass          (vr_pass),
+    .vr_prio          (vr_prio),
     .vr_bytes         (vr_bytes),
     .pop_valid        (pop_valid),
     .pop_prio         (pop_prio),
@@ -344,6 +365,7 @@ module ussch #(
     .pg_sid            (pg_sid),
     .pg_profile        (pg_profile),
     .pg_pass           (pg_pass),
+    .pg_prio           (pg_prio),
     .pg_bytes          (pg_bytes),
     .walk_end          (walk_end),
     .pk_closed         (pk_closed),
@@ -361,6 +383,9 @@ module ussch #(
     .rt_flow           (rt_flow),
     .rt_bytes          (rt_bytes),
     .rt_pass           (rt_pass),
+    .returned_valid    (returned_valid),
+    .returned_flow     (returned_flow),
+    .returned_prio     (returned_prio),
     .cap_valid         (cap_valid),
     .cap_ready         (cap_ready),
     .cap_write         (cap_write),
@@ -385,6 +410,7 @@ module ussch #(
     .map_valid         (map_valid),
     .map_ready         (map_ready),
     .map_data          (map_data),
+    .map_first         (map_first),
     .map_last          (map_last)
   );
 
@@ -416,6 +442,7 @@ module ussch #(
     .cfg_out_last      (cfg_out_last),
     .cfg_map_en        (cfg_map_en),
     .cfg_refill_en     (cfg_refill_en),
+    .cfg_table_update  (cfg_table_update),
     .cfg_map_next      (cfg_map_next),
     .cfg_map_minislots (cfg_map_minislots),
     .cfg_cont_len      (cfg_cont_len),

@@ -50,13 +50,13 @@ reason = "asynchronous assertion at the port, release through the two registers 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ts_sync.held_toggle"]
-reason = "toggle that announces each new held timestamp, through bit_sync"
+from   = ["u_ts_sync.held_toggle", "u_ts_sync.held_valid"]
+reason = "toggle that announces each new held timestamp and the capture's valid bit, each through its own bit_sync"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ts_sync.held_value", "u_ts_sync.held_valid"]
-reason = "held timestamp word and valid bit, stable for eleven core cycles and loaded only on a change of the synchronized toggle"
+from   = ["u_ts_sync.held_value"]
+reason = "held timestamp word, stable for eleven core cycles and loaded only one cycle after a change of the synchronized toggle, while the synchronized valid bit is set"
 
 # ---------------------------------------------------------------
 # Structure
@@ -72,7 +72,7 @@ reason = "the descriptor's offset and minislot fields are 14 bits wide like the 
 # ---------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"

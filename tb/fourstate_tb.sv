@@ -35,12 +35,14 @@ module fourstate_tb;
   logic         map_valid;
   logic         map_ready = 1'b1;
   logic [63:0]  map_data;
+  logic         map_first;
   logic         map_last;
   logic         thru_in_valid = 1'b0;
   logic [143:0] thru_in_data = '0;
   logic         thru_out_valid;
   logic [143:0] thru_out_data;
   logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
   logic [7:0]   scan_in = 8'd0;
   logic [7:0]   scan_out;
 
@@ -55,14 +57,15 @@ module fourstate_tb;
   // Control outputs
   // ---------------------------------------------------------------
 
-  localparam int CONTROLS = 16;
+  localparam int CONTROLS = 17;
   logic [CONTROLS-1:0] controls;
   assign controls = {req_ready, grant_valid, cfg_in_ready, cfg_out_valid, cfg_out_last,
-                     map_valid, map_last, thru_out_valid, scan_out};
+                     map_valid, map_first, map_last, thru_out_valid, scan_out};
 
   function automatic string unknown_names(logic [CONTROLS-1:0] value);
     string names[CONTROLS] = '{"req_ready", "grant_valid", "cfg_in_ready", "cfg_out_valid",
-                               "cfg_out_last", "map_valid", "map_last", "thru_out_valid",
+                               "cfg_out_last", "map_valid", "map_first", "map_last",
+                               "thru_out_valid",
                                "scan_out[7]", "scan_out[6]", "scan_out[5]", "scan_out[4]",
                                "scan_out[3]", "scan_out[2]", "scan_out[1]", "scan_out[0]"};
     string text = "";

@@ -10,49 +10,56 @@ module scan_flush_tb;
   localparam real HALF   = 20.0;
 
   logic         clock = 1'b0;
+  logic         scan_en = 1'b1;
   logic [7:0]   scan_in = 8'd0;
   logic [7:0]   scan_out;
 
-  // Shift mode: both clocks are the tester clock and the resets are inactive
-  ussch dut (
-    .clk_core       (clock),
-    .clk_ts         (clock),
-    .rst_core_n     (1'b1),
-    .rst_ts_n       (1'b1),
-    .ts_value       (32'd0),
-    .req_valid      (1'b0),
-    .req_ready      (),
-    .req_data       (64'd0),
-    .grant_valid    (),
-    .grant_ready    (1'b1),
-    .grant_data     (),
-    .cfg_in_valid   (1'b0),
-    .cfg_in_ready   (),
-    .cfg_in_data    (32'd0),
-    .cfg_in_last    (1'b0),
-    .cfg_out_valid  (),
-    .cfg_out_ready  (1'b1),
-    .cfg_out_data   (),
-    .cfg_out_last   (),
-    .map_valid      (),
-    .map_ready      (1'b1),
-    .map_data       (),
-    .map_last       (),
-    .thru_in_valid  (1'b0),
-    .thru_in_data   (144'd0),
-    .thru_out_valid (),
-    .thru_out_data  (),
-    .scan_en        (1'b1),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  // Test mode: both clocks are the tester clock, the resets are inactive and
+  // scan_mode stays high through shift and capture. The implicit connection
+  // leaves scan_mode and map_first out on a netlist without them.
+  logic         clk_core;
+  logic         clk_ts;
+  logic         rst_core_n     = 1'b1;
+  logic         rst_ts_n       = 1'b1;
+  logic [31:0]  ts_value       = 32'd0;
+  logic         req_valid      = 1'b0;
+  logic         req_ready;
+  logic [63:0]  req_data       = 64'd0;
+  logic         grant_valid;
+  logic         grant_ready    = 1'b1;
+  logic [63:0]  grant_data;
+  logic         cfg_in_valid   = 1'b0;
+  logic         cfg_in_ready;
+  logic [31:0]  cfg_in_data    = 32'd0;
+  logic         cfg_in_last    = 1'b0;
+  logic         cfg_out_valid;
+  logic         cfg_out_ready  = 1'b1;
+  logic [31:0]  cfg_out_data;
+  logic         cfg_out_last;
+  logic         map_valid;
+  logic         map_ready      = 1'b1;
+  logic [63:0]  map_data;
+  logic         map_first;
+  logic         map_last;
+  logic         thru_in_valid  = 1'b0;
+  logic [143:0] thru_in_data   = '0;
+  logic         thru_out_valid;
+  logic [143:0] thru_out_data;
+  logic         scan_mode      = 1'b1;
+
+  assign clk_core = clock;
+  assign clk_ts   = clock;
+
+  ussch dut (.*);
 
   // ---------------------------------------------------------------
   // Pattern
   // ---------------------------------------------------------------
 
-  // Alternating bits for one flush, zeros for another, one walking bit,
-  // then zeros until it has left every chain
+  // Alternating bits, their complement, zeros, one walking bit, then zeros
+  // until it has left every chain. A capture window with no clock edge
+  // follows each of the first two flushes, so that every reset synchronizer
+  // flip-flop holds a zero while scan_en is low.
   int lengths[CHAINS];
   int margin = 16;
   int phase;
@@ -60,7 +67,8 @@ module scan_flush_tb;
 
   function automatic bit stream(int cycle);
     if (cycle < phase) return cycle[0];
-    if (cycle == 2 * phase) return 1'b1;
+    if (cycle < 2 * phase) return !cycle[0];
+    if (cycle == 3 * phase) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -89,11 +97,16 @@ module scan_flush_tb;
     end
     void'($value$plusargs("margin=%d", margin));
     phase  = longest + margin;
-    cycles = 3 * phase + 1;
+    cycles = 4 * phase + 1;
 
     // Scan out is sampled and scan in changed half a period ahead of each
     // rising edge, so a bit applied in cycle c is seen in cycle c + length.
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      if (cycle == phase || cycle == 2 * phase) begin
+        scan_en = 1'b0;
+        #(HALF);
+        scan_en = 1'b1;
+      end
       #(HALF);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= lengths[chain]) begin
@@ -102,9 +115,9 @@ module scan_flush_tb;
             mismatches[chain]++;
           end
         end
-        if (cycle > 2 * phase && scan_out[chain] === 1'b1) begin
+        if (cycle > 3 * phase && scan_out[chain] === 1'b1) begin
           ones[chain]++;
-          if (walking_at[chain] < 0) walking_at[chain] = cycle - 2 * phase;
+          if (walking_at[chain] < 0) walking_at[chain] = cycle - 3 * phase;
         end
       end
       scan_in = {CHAINS{stream(cycle)}};
@@ -127,7 +140,8 @@ module scan_flush_tb;
                  cycles - lengths[chain], first_mismatch[chain]);
       end
     end
-    $display("SCAN DONE %0d cycles", cycles);
+    $display("SCAN DONE %0d cycles, capture windows before cycles %0d and %0d", cycles, phase,
+             2 * phase);
     $finish;
   end
 

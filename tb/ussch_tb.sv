@@ -17,6 +17,7 @@ module ussch_tb;
   localparam int THRU_START    = 5;
   localparam int INIT_LIMIT    = 700;
   localparam int WAIT_LIMIT    = 40000;
+  localparam int MAP_BEATS     = 129;
   localparam longint BACKLOG_MAX = 64'd1048575;
 
   // Script commands
@@ -52,6 +53,13 @@ module ussch_tb;
   localparam logic [7:0] CMD_MAP_TIME      = 8'h1D;
   localparam logic [7:0] CMD_WAIT_GRANTS   = 8'h1E;
   localparam logic [7:0] CMD_DROPS         = 8'h1F;
+  localparam logic [7:0] CMD_TABLE_PAIR    = 8'h20;
+  localparam logic [7:0] CMD_PAIR_MISSES   = 8'h21;
+  localparam logic [7:0] CMD_FAIRNESS      = 8'h22;
+  localparam logic [7:0] CMD_RESET_AT_BEAT = 8'h23;
+  localparam logic [7:0] CMD_MAP_DROPS     = 8'h24;
+  localparam logic [7:0] CMD_TS_TAKE       = 8'h25;
+  localparam logic [7:0] CMD_TS_RESET_AT   = 8'h26;
 
   // Mode selectors and ready patterns
   localparam int MODE_EXACT       = 0;
@@ -60,6 +68,11 @@ module ussch_tb;
   localparam int MODE_CFG_READY   = 3;
   localparam int MODE_REQ_GAPS    = 4;
   localparam int MODE_ORDER       = 7;
+  localparam int MODE_TABLE_PAIR  = 8;
+
+  localparam int PAIR_OFF   = 0;
+  localparam int PAIR_HOLDS = 1;
+  localparam int PAIR_COUNT = 2;
 
   localparam int READY_ALWAYS      = 0;
   localparam int READY_RANDOM_HALF = 1;
@@ -105,12 +118,14 @@ module ussch_tb;
   logic         map_valid;
   logic         map_ready;
   logic [63:0]  map_data;
+  logic         map_first;
   logic         map_last;
   logic         thru_in_valid;
   logic [143:0] thru_in_data;
   logic         thru_out_valid;
   logic [143:0] thru_out_data;
   logic         scan_en;
+  logic         scan_mode;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
@@ -137,12 +152,14 @@ module ussch_tb;
     .map_valid      (map_valid),
     .map_ready      (map_ready),
     .map_data       (map_data),
+    .map_first      (map_first),
     .map_last       (map_last),
     .thru_in_valid  (thru_in_valid),
     .thru_in_data   (thru_in_data),
     .thru_out_valid (thru_out_valid),
     .thru_out_data  (thru_out_data),
     .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
@@ -154,6 +171,7 @@ module ussch_tb;
   typedef struct packed {
     logic [63:0] primary;
     logic [63:0] other;
+    logic        first;
     logic        last;
     logic [11:0] group;
   } expect_t;
@@ -241,10 +259,31 @@ module ussch_tb;
   logic [31:0]  map_next_shadow;
   logic [15:0]  map_period_shadow;
 
+  // Downstream MAC, which a core reset does not clear
+  logic [63:0]  mac_beats [$];
+  bit           mac_open;
+  int           mac_starts;
+  int           mac_drops;
+  bit           header_due;
+
+  // Grants checked against an old and a new capacity table
+  logic [63:0]  pair_table [0:1][0:255];
+  int           pair_mode;
+  int           pair_misses;
+
+  // Grants of a set of flows over consecutive MAPs
+  bit           fair_on;
+  int           fair_first;
+  int           fair_last;
+  int           fair_window;
+  int           fair_maps;
+  int           fair_worst;
+  int           fair_granted_at [0:FLOWS-1];
+  bit           fair_hit [0:FLOWS-1];
+
   // Generic MAP checker
   ie_event_t    events [$];
   descriptor_t  descriptors [$];
-  bit           in_map;
   bit           saw_null;
   int           ie_index;
   logic [7:0]   map_sequence;
@@ -277,7 +316,7 @@ module ussch_tb;
 
   // Protocol tracking
   bit           map_pending;
-  logic [64:0]  map_hold;
+  logic [65:0]  map_hold;
   bit           grant_pending;
   logic [63:0]  grant_hold;
   bit           cfg_out_pending;
@@ -521,7 +560,7 @@ module ussch_tb;
   // Valid held with stable data until the transfer
   task automatic check_holds();
     if (rst_core_n && reset_seen) begin
-      if (map_pending && (!map_valid || {map_last, map_data} !== map_hold))
+      if (map_pending && (!map_valid || {map_first, map_last, map_data} !== map_hold))
         fail("map output changed or dropped before its transfer");
       if (grant_pending && (!grant_valid || grant_data !== grant_hold))
         fail("grant output changed or dropped before its transfer");
@@ -582,22 +621,22 @@ module ussch_tb;
   endtask
 
   task automatic compare_expected(inout expect_t queue [$], input logic [63:0] word,
-                                  input bit last, input string what);
+                                  input bit first, input bit last, input string what);
     expect_t item;
     bit      primary_match;
     bit      other_match;
     if (queue.size() == 0)
       fail($sformatf("unexpected %s %h", what, word));
     item = queue.pop_front();
-    primary_match = word === item.primary && last === item.last;
-    other_match = word === item.other && last === item.last;
+    primary_match = word === item.primary && first === item.first && last === item.last;
+    other_match = word === item.other && first === item.first && last === item.last;
     if (!primary_match)
       group_ok_primary[item.group] = 0;
     if (!other_match)
       group_ok_other[item.group] = 0;
     if (!group_ok_primary[item.group] && !group_ok_other[item.group])
-      fail($sformatf("%s %h last %b, expected %h last %b (MAP %0d)", what, word, last,
-                     item.primary, item.last, item.group));
+      fail($sformatf("%s %h first %b last %b, expected %h first %b last %b (MAP %0d)", what, word,
+                     first, last, item.primary, item.first, item.last, item.group));
   endtask
 
   // MAP stream parse into events
@@ -643,49 +682,86 @@ module ussch_tb;
       fail("more than 256 IEs in one MAP");
   endtask
 
+  // Header and IE beats of a whole MAP
+  task automatic parse_header(input logic [63:0] beat, input bit last);
+    ie_event_t item;
+    if (!exact_mode) begin
+      if (beat[63:56] != map_sequence)
+        fail($sformatf("MAP sequence %0d, expected %0d", beat[63:56], map_sequence));
+      if (beat[55:48] != 8'd0)
+        fail("MAP header bits 55:48 not zero");
+      if (beat[47:32] != {4'd0, minislots_shadow})
+        fail($sformatf("MAP header minislots %0d, expected %0d", beat[47:32], minislots_shadow));
+      if (beat[31:0] != map_next_shadow)
+        fail($sformatf("MAP header timestamp %h, expected %h", beat[31:0], map_next_shadow));
+    end
+    if (last)
+      fail("map_last on a MAP header");
+    map_next_shadow = map_next_shadow + {16'd0, map_period_shadow};
+    item = '{kind: EVENT_HEADER, word: {24'd0, beat[63:56]}, minislots: minislots_shadow,
+             contention: contention_shadow, ranging: ranging_shadow,
+             frame: frame_shadow, deficit_max: deficit_max_shadow};
+    events.push_back(item);
+    map_sequence = beat[63:56] + 8'd1;
+    saw_null = 0;
+    ie_index = 0;
+  endtask
+
+  task automatic parse_beat(input logic [63:0] beat, input bit last);
+    bit null_before;
+    null_before = saw_null;
+    take_ie(beat[31:0]);
+    take_ie(beat[63:32]);
+    if (null_before)
+      fail("MAP beat after the null IE");
+    if (saw_null != last)
+      fail($sformatf("map_last %b on a beat whose null IE flag is %b", last, saw_null));
+  endtask
+
+  task automatic deliver_map();
+    int count;
+    count = mac_beats.size();
+    if (trace)
+      $display("TRACE %0d MAP of %0d beats received", cycle + 1, count);
+    for (int index = 0; index < count; index++) begin
+      if (exact_mode)
+        compare_expected(map_expected, mac_beats[index], index == 0, index == count - 1,
+                         "MAP beat");
+      if (index == 0)
+        parse_header(mac_beats[index], count == 1);
+      else
+        parse_beat(mac_beats[index], index == count - 1);
+    end
+    map_end_cycle = cycle + 1;
+    if (workload_on)
+      finish_workload_map();
+  endtask
+
+  // map_first must mark exactly the first beat after map_last or after a
+  // core reset. The MAC keeps an unfinished MAP until the next map_first.
   task automatic take_map_beat();
     if (trace)
-      $display("TRACE %0d map %h last %b", cycle + 1, map_data, map_last);
-    if (exact_mode)
-      compare_expected(map_expected, map_data, map_last, "MAP beat");
-    if (!in_map) begin
-      ie_event_t item;
-      if (!exact_mode) begin
-        if (map_data[63:56] != map_sequence)
-        fail($sformatf("MAP sequence %0d, expected %0d", map_data[63:56], map_sequence));
-      if (map_data[55:48] != 8'd0)
-        fail("MAP header bits 55:48 not zero");
-      if (map_data[47:32] != {4'd0, minislots_shadow})
-        fail($sformatf("MAP header minislots %0d, expected %0d", map_data[47:32], minislots_shadow));
-        if (map_data[31:0] != map_next_shadow)
-          fail($sformatf("MAP header timestamp %h, expected %h", map_data[31:0], map_next_shadow));
+      $display("TRACE %0d map %h first %b last %b", cycle + 1, map_data, map_first, map_last);
+    if (map_first !== header_due)
+      fail(header_due ? "MAP header beat without map_first" : "map_first on a beat inside a MAP");
+    header_due = map_last;
+    if (map_first) begin
+      if (mac_open) begin
+        mac_drops++;
+        $display("NOTE unfinished MAP of %0d beats dropped at map_first", mac_beats.size());
       end
-      if (map_last)
-        fail("map_last on a MAP header");
-      map_next_shadow = map_next_shadow + {16'd0, map_period_shadow};
-      item = '{kind: EVENT_HEADER, word: {24'd0, map_data[63:56]}, minislots: minislots_shadow,
-               contention: contention_shadow, ranging: ranging_shadow,
-               frame: frame_shadow, deficit_max: deficit_max_shadow};
-      events.push_back(item);
-      map_sequence = map_data[63:56] + 8'd1;
-      in_map = 1;
-      saw_null = 0;
-      ie_index = 0;
-    end else begin
-      bit null_before;
-      null_before = saw_null;
-      take_ie(map_data[31:0]);
-      take_ie(map_data[63:32]);
-      if (null_before)
-        fail("MAP beat after the null IE");
-      if (saw_null != map_last)
-        fail($sformatf("map_last %b on a beat whose null IE flag is %b", map_last, saw_null));
-      if (map_last) begin
-        in_map = 0;
-        map_end_cycle = cycle + 1;
-        if (workload_on)
-          finish_workload_map();
-      end
+      mac_beats.delete();
+      mac_open = 1;
+      mac_starts++;
+    end else if (!mac_open) begin
+      fail("MAP beat outside a MAP");
+    end
+    mac_beats.push_back(map_data);
+    if (mac_beats.size() > MAP_BEATS)
+      fail($sformatf("MAP of more than %0d beats", MAP_BEATS));
+    if (map_last) begin
+      mac_open = 0;
+      deliver_map();
     end
   endtask
 
@@ -694,7 +770,7 @@ module ussch_tb;
     if (trace)
       $display("TRACE %0d grant %h", cycle + 1, grant_data);
     if (exact_mode)
-      compare_expected(grant_expected, grant_data, 1'b0, "grant descriptor");
+      compare_expected(grant_expected, grant_data, 1'b0, 1'b0, "grant descriptor");
     item.word = grant_data;
     item.cycle = cycle + 1;
     descriptors.push_back(item);
@@ -706,6 +782,57 @@ module ussch_tb;
   // ---------------------------------------------------------------
   // Generic MAP checks, descriptors in IE order
   // ---------------------------------------------------------------
+
+  function automatic longint pair_carried(input int which, input int minislot,
+                                          input int profile, input int frame);
+    longint total;
+    if (minislot < 0)
+      return 0;
+    total = longint'(pair_table[which][frame - 1][16*profile +: 16]);
+    return longint'(minislot / frame) * total
+           + longint'(pair_table[which][minislot % frame][16*profile +: 16]);
+  endfunction
+
+  // The fewest minislots that carry the bytes, or a cut at the MAP's end
+  function automatic bit pair_fits(input int which, input int offset, input int count,
+                                   input int size, input int profile);
+    longint base;
+    longint whole;
+    longint short;
+    base = pair_carried(which, offset - 1, profile, check_frame);
+    whole = pair_carried(which, offset + count - 1, profile, check_frame) - base;
+    short = count > 1 ? pair_carried(which, offset + count - 2, profile, check_frame) - base : 0;
+    if (offset + count == check_minislots && whole == longint'(size))
+      return 1;
+    return whole >= longint'(size) && short < longint'(size);
+  endfunction
+
+  task automatic check_pair(input int offset, input int count, input int size, input int profile);
+    if (pair_fits(0, offset, count, size, profile) || pair_fits(1, offset, count, size, profile))
+      return;
+    pair_misses++;
+    if (pair_mode == PAIR_HOLDS)
+      fail($sformatf("grant of %0d bytes at %0d over %0d minislots fits neither table", size,
+                     offset, count));
+    $display("NOTE grant of %0d bytes at %0d over %0d minislots fits neither table", size,
+             offset, count);
+  endtask
+
+  task automatic fair_end_map();
+    int gap;
+    fair_maps++;
+    for (int flow = fair_first; flow <= fair_last; flow++) begin
+      if (fair_hit[flow])
+        fair_granted_at[flow] = fair_maps;
+      fair_hit[flow] = 0;
+      gap = fair_maps - fair_granted_at[flow];
+      if (gap > fair_worst)
+        fair_worst = gap;
+      if (gap >= fair_window)
+        fail($sformatf("flow %0d without a grant in MAPs %0d to %0d", flow,
+                       fair_granted_at[flow] + 1, fair_maps));
+    end
+  endtask
 
   task automatic check_descriptor(input ie_event_t item, input descriptor_t entry);
     logic [63:0] word;
@@ -731,6 +858,10 @@ module ussch_tb;
     if (size == 0 || count == 0)
       fail($sformatf("empty grant of %0d bytes over %0d minislots", size, count));
     granted[flow] += longint'(size);
+    if (fair_on)
+      fair_hit[flow] = 1;
+    if (pair_mode != PAIR_OFF)
+      check_pair(offset, count, size, profile);
     if (check_grants == 0)
       first_grant_cycle = entry.cycle;
     last_grant_cycle = entry.cycle;
@@ -768,7 +899,7 @@ module ussch_tb;
       if (!word[55] && size > int'(flow_qos[11:0]) + check_deficit_max)
         fail($sformatf("pass-1 grant %0d above quantum and deficit ceiling", size));
     end
-    if (table_known(check_frame)) begin
+    if (pair_mode == PAIR_OFF && table_known(check_frame)) begin
       base = cumulative(check_start - 1, profile, check_frame);
       fewest = 1;
       while (cumulative(check_start + fewest - 1, profile, check_frame) - base < longint'(size))
@@ -808,6 +939,8 @@ module ussch_tb;
           fail($sformatf("null IE offset %0d, expected %0d", item.word[13:0], check_start));
         if (workload_on)
           record_full_map();
+        if (fair_on)
+          fair_end_map();
         maps_checked++;
         void'(events.pop_front());
       end
@@ -834,6 +967,7 @@ module ussch_tb;
     thru_in_valid = 0;
     thru_in_data = '0;
     scan_en = 0;
+    scan_mode = 0;
     scan_in = '0;
     rst_core_n = 0;
     rst_ts_n = 0;
@@ -858,7 +992,7 @@ module ussch_tb;
       if (cfg_done)
         take_cfg_in();
       map_pending = map_valid && !map_ready && rst_core_n;
-      map_hold = {map_last, map_data};
+      map_hold = {map_first, map_last, map_data};
       grant_pending = grant_valid && !grant_ready && rst_core_n;
       grant_hold = grant_data;
       cfg_out_pending = cfg_out_valid && !cfg_out_ready && rst_core_n;
@@ -997,7 +1131,7 @@ module ussch_tb;
     grant_expected.delete();
     events.delete();
     descriptors.delete();
-    in_map = 0;
+    header_due = 1;
     saw_null = 0;
     map_sequence = 0;
     maps_checked = 0;
@@ -1280,7 +1414,8 @@ module ussch_tb;
 
         CMD_MAP_EXPECT, CMD_GRANT_EXPECT: begin
           expect_t item;
-          item = '{primary: data, other: data, last: arg_a[0], group: arg_a[19:8]};
+          item = '{primary: data, other: data, first: arg_a[1], last: arg_a[0],
+                   group: arg_a[19:8]};
           if (int'(arg_a[19:8]) != group_last) begin
             group_ok_primary[arg_a[19:8]] = 1;
             group_ok_other[arg_a[19:8]] = 1;
@@ -1324,6 +1459,7 @@ module ussch_tb;
             MODE_CFG_READY:   cfg_ready_mode = int'(arg_b);
             MODE_REQ_GAPS:    request_gaps = int'(arg_b);
             MODE_ORDER:       order_check = arg_b[0];
+            MODE_TABLE_PAIR:  pair_mode = int'(arg_b);
             default:          fail("unknown mode selector");
           endcase
 
@@ -1417,6 +1553,98 @@ module ussch_tb;
             fail($sformatf("REQ_DROPS %0d after %0d dropped requests", value, drops_sent));
         end
 
+        CMD_TABLE_PAIR:
+          pair_table[arg_a[8]][arg_a[7:0]] = data;
+
+        CMD_PAIR_MISSES: begin
+          $display("NOTE %0d grants fit neither table", pair_misses);
+          if (pair_misses < int'(arg_a))
+            fail($sformatf("%0d grants fit neither table, at least %0d expected", pair_misses,
+                           arg_a));
+          pair_misses = 0;
+        end
+
+        CMD_FAIRNESS: begin
+          if (arg_b == 0) begin
+            $display("NOTE %0d MAPs, longest run without a grant %0d MAPs", fair_maps, fair_worst);
+            if (fair_maps < 2 * fair_window)
+              fail($sformatf("grant windows checked over %0d MAPs only", fair_maps));
+            fair_on = 0;
+          end else begin
+            fair_first = int'(arg_a);
+            fair_last = int'(arg_b[15:0]);
+            fair_window = int'(arg_b[31:16]);
+            fair_maps = 0;
+            fair_worst = 0;
+            for (int flow = 0; flow < FLOWS; flow++) begin
+              fair_granted_at[flow] = 0;
+              fair_hit[flow] = 0;
+            end
+            fair_on = 1;
+          end
+        end
+
+        // The reset follows the edge that transfers the chosen beat, so the
+        // MAC holds exactly that many beats of the cut MAP.
+        CMD_RESET_AT_BEAT: begin
+          int starts;
+          int waited;
+          starts = mac_starts;
+          waited = 0;
+          do begin
+            @(negedge clk_core);
+            #2;
+            waited++;
+            if (waited > WAIT_LIMIT)
+              fail($sformatf("MAP never reached beat %0d", arg_a));
+          end while (!(mac_starts > starts && mac_open && mac_beats.size() >= int'(arg_a)));
+          @(posedge clk_core);
+          #1;
+          if (arg_b[0])
+            ts_clock_run = 0;
+          rst_core_n = 0;
+          reset_seen = 1;
+          clear_after_reset();
+          mac_drops = 0;
+          $display("NOTE core reset after beat %0d of a MAP", mac_beats.size());
+        end
+
+        CMD_MAP_DROPS: begin
+          if (mac_drops != int'(arg_a))
+            fail($sformatf("%0d unfinished MAPs dropped, expected %0d", mac_drops, arg_a));
+          mac_drops = 0;
+        end
+
+        CMD_TS_TAKE: begin
+          realtime ts_edge;
+          wait_cfg_idle();
+          wait_requests(0);
+          @(negedge clk_ts);
+          ts_value = data[31:0];
+          @(posedge clk_ts);
+          ts_edge = $realtime;
+          while ($realtime < ts_edge + real'(arg_a) * period_ns)
+            @(negedge clk_core);
+        end
+
+        // Timestamp reset at a chosen delay after a clk_ts edge, with a
+        // sample presented only while the reset is asserted
+        CMD_TS_RESET_AT: begin
+          wait_cfg_idle();
+          @(negedge clk_ts);
+          ts_value = arg_b;
+          @(posedge clk_ts);
+          #(real'(arg_a) * 0.1);
+          rst_ts_n = 0;
+          ts_value = data[31:0];
+          repeat (3) @(posedge clk_ts);
+          @(negedge clk_ts);
+          ts_value = arg_b;
+          @(negedge clk_ts);
+          rst_ts_n = 1;
+          repeat (4) @(posedge clk_ts);
+        end
+
         default:
           fail($sformatf("unknown script command %h at line %0d", command, position));
       endcase
@@ -1470,6 +1698,12 @@ module ussch_tb;
     cfg_bound_now = 0;
     cfg_bound_pending = 0;
     cfg_last_cycle = 0;
+    mac_open = 0;
+    mac_starts = 0;
+    mac_drops = 0;
+    pair_mode = PAIR_OFF;
+    pair_misses = 0;
+    fair_on = 0;
     clear_after_reset();
 
     trace = $test$plusargs("trace");
@@ -1495,7 +1729,10 @@ module ussch_tb;
     wait_requests(16);
     if (map_expected.size() > 0 || grant_expected.size() > 0)
       fail("expected MAP output never came");
+    if (pair_misses > 0)
+      fail($sformatf("%0d grants fit neither table and were never checked", pair_misses));
     $display("NOTE %0d MAPs checked in the last reset interval", maps_checked);
+    $display("NOTE simulated time %0.1f us", $realtime / 1000.0);
     $display("BENCH PASS");
     $finish;
   end
