@@ -57,6 +57,10 @@ RESET_AT_BEAT = 0x23
 MAP_DROPS = 0x24
 TS_TAKE = 0x25
 TS_RESET_AT = 0x26
+TS_STOP = 0x27
+CAND_BEAT = 0x28
+CAND_GRANT = 0x29
+CAND_CHECK = 0x2A
 
 # Mode selectors
 MODE_EXACT = 0
@@ -81,6 +85,7 @@ LONG_STALLS = 4
 
 FULL_MASK = 0xFFFFFFFF
 FILLERS = range(480, 496)
+CANDIDATES = 32
 PROBES = range(508, 512)
 
 
@@ -260,8 +265,10 @@ class Script:
         return target
 
     def trigger(self, delay=0, alternative=False, check=True, after=None,
-                quiet_tail=True, wait=True):
-        """Sets the timestamp to MAP_NEXT and predicts the MAP."""
+                quiet_tail=True, wait=True, branches=None):
+        """Sets the timestamp to MAP_NEXT and predicts the MAP. A list
+        given as branches receives one model for every state that the pops
+        in flight at the MAP's close can leave."""
         self.settle()
         self.wait_cfg()
         if self.exact and check and quiet_tail \
@@ -288,6 +295,8 @@ class Script:
             after(self)
             result = self.model.build_map(start)
         else:
+            if branches is not None:
+                branches.extend(self.outcomes(start))
             result = self.model.build_map(start)
             if after:
                 after(self)
@@ -325,6 +334,70 @@ class Script:
             self.emit(GRANT_EXPECT, group << 8, 0, word)
             if other:
                 self.emit(GRANT_ALT, 0, 0, other.descriptors()[index])
+
+    def outcomes(self, start, limit=24):
+        found = {}
+        for extra in range(limit + 1):
+            trial = copy.deepcopy(self.model)
+            trial.build_map(start, extra)
+            found.setdefault(trial.snapshot(), trial)
+        return list(found.values())
+
+    def on_every_model(self, models, step):
+        """Runs step on each model in turn, keeping the commands of the
+        last run only. Steps may send packets and requests but expect no
+        response that differs between the models."""
+        lines = self.lines
+        pending = self.pending_requests
+        for model in models:
+            self.model = model
+            self.lines = []
+            self.pending_requests = pending
+            step(self)
+        self.lines = lines + self.lines
+
+    def candidate_trigger(self, models):
+        """A MAP that starts from one of several states, one per model,
+        which timing chooses among. The MAP and its descriptors must match
+        the prediction of one of them. The last model stays the script's."""
+        self.on_every_model(models, lambda script: script.settle())
+        self.on_every_model(models, lambda script: script.wait_cfg())
+        self.on_every_model(models, lambda script: script.map_target())
+        target = self.model.registers[um.MAP_NEXT]
+        predictions = []
+        for model in models:
+            assert model.tail_is_quiet() and model.map_is_exact()
+            if model is not self.model:
+                refill, start = model.sample(target)
+                assert start == target and not refill
+                result = model.build_map(start)
+                assert not result.closed
+                prediction = (result.beats(), result.descriptors())
+                if prediction not in predictions:
+                    predictions.append(prediction)
+        mode_line = len(self.lines)
+        self.mode(MODE_EXACT, 0)
+        self.exact = False
+        refill, start = self.set_ts(target)
+        assert start == target and not refill
+        result = self.model.build_map(start)
+        assert not result.closed
+        prediction = (result.beats(), result.descriptors())
+        if prediction not in predictions:
+            predictions.append(prediction)
+        assert len(predictions) <= CANDIDATES
+        step = self.lines[mode_line + 1:]
+        del self.lines[mode_line + 1:]
+        for index, (beats, descriptors) in enumerate(predictions):
+            for beat in beats:
+                self.emit(CAND_BEAT, index, 0, beat)
+            for word in descriptors:
+                self.emit(CAND_GRANT, index, 0, word)
+        self.lines.extend(step)
+        self.maps += 1
+        self.emit(WAIT_MAP, 24, self.maps)
+        self.emit(CAND_CHECK, len(predictions))
+        return predictions
 
     def free_trigger(self, delay=0, follow=False):
         """A MAP whose contents depend on timing: only invariants. With
@@ -818,6 +891,13 @@ def bad_packets(script):
     script.packet([header(um.CAP_WRITE, 2, 9), 0xAAAAAAAA, 0xBBBBBBBB],
                   lasts=[1, 0, 1])
     script.packet([0xBBBBBBBB], lasts=[1])
+
+    # Dropped packets whose final word would pass as a header
+    for tail in (header(um.REG_READ, 0, um.ID), header(0x9, 0, 0x001),
+                 header(um.CAP_READ, 0, 0x1FF)):
+        script.packet([header(um.REG_READ, 1, 1), tail], lasts=[0, 1])
+        script.packet([header(um.QOS_WRITE, 2, 7), 0x12121212, 0x34343434,
+                       tail], lasts=[0, 0, 0, 1])
     script.qos_read(7)
     script.reg_read(um.CFG_ERRORS)
     script.wait_cfg()
@@ -1631,6 +1711,39 @@ def timestamp_reset(script):
     script.reg_write(um.CTRL, 0)
     script.wait_cfg()
 
+    # MAPs enabled after MAP_NEXT was reached, then a timestamp reset with
+    # clk_ts stopped. The reset itself must not pass as a sample, so the MAP
+    # starts only on the first sample after clk_ts runs again. clk_ts stops
+    # after an odd and after an even number of edges.
+    script.note(55)
+    for parity in (0, 1):
+        script.reg_write(um.MAP_NEXT, script.ts + 0x40)
+        script.wait_cfg()
+        held = script.ts + 0x45
+        refill, start = script.ts_clock(True, value=held)
+        assert start is None and not refill
+        script.emit(TS_STOP, parity)
+        script.ts_stopped = True
+        script.emit(WAIT_CYCLES, 20)
+        script.reg_write(um.CTRL, 1)
+        script.wait_cfg()
+        script.emit(QUIET, 100)
+        script.emit(TS_RESET, 0, 0, held + 0x1000)
+        script.emit(QUIET, 200)
+        script.emit(TS_RESET, 1, 0, held)
+        script.emit(QUIET, 100)
+        refill, start = script.ts_clock(True)
+        assert start == held - 5 and not refill
+        result = script.model.build_map(start)
+        script.maps += 1
+        script.expect(result, script.group)
+        script.group += 1
+        script.emit(WAIT_MAP, 24, script.maps)
+        script.reg_write(um.CTRL, 0)
+        script.reg_read(um.TS_LAST)
+        script.reg_read(um.MAP_COUNT)
+        script.wait_cfg()
+
     # Reset during periodic MAPs and flooding requests
     script.note(51)
     script.reg_write(um.MAP_PERIOD, 24)
@@ -1937,7 +2050,98 @@ def make_fairness():
     script.emit(FAIRNESS, 0, 0)
     script.emit(CONSERVE, flows[0], flows[-1])
     script.read_counters()
+    script.reset_assert()
+    script.reset_release()
+    recorded_only(script, record_priority=1)
+    recorded_only(script, record_priority=0)
     return script
+
+
+# ---------------------------------------------------------------
+# Recorded flows of a priority whose sub-lists are empty
+# ---------------------------------------------------------------
+
+def recorded_only(script, record_priority):
+    """Flows listed at record_priority move to another priority by a QoS
+    write and are popped after the close of a MAP whose last grant takes
+    hundreds of packer cycles. They come back on the lists of their new
+    priority and in the record with the old one, so the next MAP's pass 1
+    must stop at record_priority for them alone.
+
+    With five flows at priority 1 the record holds five entries, and the
+    flow at priority 1 requested after the close must come after them.
+    With one flow at priority 0, moved to priority 2, its pop at priority
+    2 leaves it listed and the record visit adds a second pass-1 grant.
+    Sixteen flows at priority 7 and sixteen fillers at priority 1 keep
+    every push of pass 1 at least sixteen visits ahead of pass 2, whichever
+    number of pops was in flight."""
+    script.note(80 + record_priority)
+    script.setup(minislots=300, contention=0, ranging=0, frame=16,
+                 deficit_max=0, table=uniform_table([10, 10, 10, 10],
+                                                    words=16))
+    closing = 40
+    if record_priority == 1:
+        moved, moved_to, later, padding = list(range(41, 46)), 0, 46, []
+    else:
+        moved, moved_to, later, padding = [51], 2, 52, list(range(60, 76))
+
+    def flow_qos(flow, priority, quantum=200, enable=1):
+        return qos(sid=0x700 + flow, priority=priority, profile=flow % 4,
+                   enable=enable, rate=0xFFFF, burst=0xFFFF,
+                   quantum=quantum)
+
+    def filler_qos(flow, enable):
+        return qos(sid=0x3000 + flow, priority=1, enable=enable, rate=16,
+                   burst=1, quantum=1)
+
+    script.qos_write(closing, flow_qos(closing, 7, quantum=4095))
+    for flow in moved:
+        script.qos_write(flow, flow_qos(flow, record_priority))
+    script.qos_write(later, flow_qos(later, 1))
+    for flow in padding:
+        script.qos_write(flow, flow_qos(flow, 7, quantum=10))
+    for flow in FILLERS if padding else []:
+        script.qos_write(flow, filler_qos(flow, 0))
+    script.wait_cfg()
+    script.refill(2)
+    script.request(closing, 4095)
+    for index, flow in enumerate(moved):
+        script.request(flow, 150 + 10 * index)
+    script.settle()
+    for flow in moved:
+        script.qos_write(flow, flow_qos(flow, moved_to))
+    script.wait_cfg()
+
+    # The last grant is cut at minislot 300, long after the walk has popped
+    # every listed flow, but any number of those pops may be in flight
+    branches = []
+    result = script.trigger(branches=branches)
+    assert result.closed and len(result.grants) == 1
+    script.model = branches[-1]
+    assert [entry[1] for entry in script.model.record] \
+        == [record_priority] * len(moved)
+
+    def between(script):
+        script.retire([closing])
+        script.request(later, 120)
+        for flow in padding:
+            script.request(flow, 25)
+        if padding:
+            script.request(moved[0], 300)
+            for flow in FILLERS:
+                script.qos_write(flow, filler_qos(flow, 1))
+            for flow in FILLERS:
+                script.request(flow, 1)
+            script.settle()
+            for flow in FILLERS:
+                script.qos_write(flow, filler_qos(flow, 0))
+        script.settle()
+        script.wait_cfg()
+    script.on_every_model(branches, between)
+    script.candidate_trigger(branches)
+    script.emit(CONSERVE, closing, max([later] + moved + padding))
+    script.reset_assert()
+    script.reset_release()
 
 
 # ---------------------------------------------------------------

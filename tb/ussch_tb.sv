@@ -13,6 +13,7 @@ module ussch_tb;
   localparam int SCRIPT_WORDS  = 131072;
   localparam int FLOWS         = 512;
   localparam int IE_LIMIT      = 253;
+  localparam int CANDIDATES    = 32;
   localparam int INIT_CYCLES   = 512;
   localparam int THRU_START    = 5;
   localparam int INIT_LIMIT    = 700;
@@ -60,6 +61,10 @@ module ussch_tb;
   localparam logic [7:0] CMD_MAP_DROPS     = 8'h24;
   localparam logic [7:0] CMD_TS_TAKE       = 8'h25;
   localparam logic [7:0] CMD_TS_RESET_AT   = 8'h26;
+  localparam logic [7:0] CMD_TS_STOP       = 8'h27;
+  localparam logic [7:0] CMD_CAND_BEAT     = 8'h28;
+  localparam logic [7:0] CMD_CAND_GRANT    = 8'h29;
+  localparam logic [7:0] CMD_CAND_CHECK    = 8'h2A;
 
   // Mode selectors and ready patterns
   localparam int MODE_EXACT       = 0;
@@ -213,6 +218,7 @@ module ussch_tb;
   real          ts_period_ns;
   longint       cycle;
   bit           ts_clock_run;
+  int           ts_edges;
   bit           ts_counting;
   bit           trace;
   bit           failed;
@@ -270,6 +276,12 @@ module ussch_tb;
   logic [63:0]  pair_table [0:1][0:255];
   int           pair_mode;
   int           pair_misses;
+
+  // Possible MAPs where the state before the MAP depends on timing
+  logic [63:0]  candidate_beats [0:CANDIDATES-1][$];
+  logic [63:0]  candidate_grants [0:CANDIDATES-1][$];
+  logic [63:0]  received_beats [$];
+  logic [63:0]  received_grants [$];
 
   // Grants of a set of flows over consecutive MAPs
   bit           fair_on;
@@ -411,6 +423,13 @@ module ussch_tb;
 
   always @(posedge clk_core)
     cycle <= cycle + 1;
+
+  // clk_ts edges since the timestamp reset ended
+  always @(posedge clk_ts or negedge rst_ts_n)
+    if (!rst_ts_n)
+      ts_edges <= 0;
+    else
+      ts_edges <= ts_edges + 1;
 
   // Free-running count and trigger record
   always @(negedge clk_ts)
@@ -733,6 +752,7 @@ module ussch_tb;
         parse_beat(mac_beats[index], index == count - 1);
     end
     map_end_cycle = cycle + 1;
+    received_beats = mac_beats;
     if (workload_on)
       finish_workload_map();
   endtask
@@ -774,6 +794,9 @@ module ussch_tb;
     item.word = grant_data;
     item.cycle = cycle + 1;
     descriptors.push_back(item);
+    if (received_grants.size() > 0 && received_grants[$][63:56] != grant_data[63:56])
+      received_grants.delete();
+    received_grants.push_back(grant_data);
     if (workload_on && grant_data[55] && grant_data[63:56] == workload_sequence)
       if (int'(qos_shadow[grant_data[52:44]][49:47]) < lowest_second_priority)
         lowest_second_priority = int'(qos_shadow[grant_data[52:44]][49:47]);
@@ -816,6 +839,38 @@ module ussch_tb;
                      offset, count));
     $display("NOTE grant of %0d bytes at %0d over %0d minislots fits neither table", size,
              offset, count);
+  endtask
+
+  // The last MAP and its descriptors against the candidates
+  task automatic check_candidates(input int count);
+    logic [63:0] grants [$];
+    int          matched;
+    bit          same;
+    if (received_beats.size() == 0)
+      fail("no MAP received for the candidate check");
+    foreach (received_grants[index])
+      if (received_grants[index][63:56] == received_beats[0][63:56])
+        grants.push_back(received_grants[index]);
+    matched = -1;
+    for (int candidate = 0; candidate < count && matched < 0; candidate++) begin
+      same = candidate_beats[candidate].size() == received_beats.size()
+          && candidate_grants[candidate].size() == grants.size();
+      for (int index = 0; same && index < received_beats.size(); index++)
+        same = candidate_beats[candidate][index] === received_beats[index];
+      for (int index = 0; same && index < grants.size(); index++)
+        same = candidate_grants[candidate][index] === grants[index];
+      if (same)
+        matched = candidate;
+    end
+    if (matched < 0)
+      fail($sformatf("MAP %0d of %0d beats and %0d descriptors matches none of %0d outcomes",
+                     received_beats[0][63:56], received_beats.size(), grants.size(), count));
+    $display("NOTE MAP %0d matches outcome %0d of %0d", received_beats[0][63:56], matched, count);
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      candidate_beats[candidate].delete();
+      candidate_grants[candidate].delete();
+    end
+    received_grants.delete();
   endtask
 
   task automatic fair_end_map();
@@ -1131,6 +1186,8 @@ module ussch_tb;
     grant_expected.delete();
     events.delete();
     descriptors.delete();
+    received_beats.delete();
+    received_grants.delete();
     header_due = 1;
     saw_null = 0;
     map_sequence = 0;
@@ -1446,7 +1503,8 @@ module ussch_tb;
           release_core_reset(int'(arg_a), arg_b[0]);
 
         CMD_TS_RESET: begin
-          @(negedge clk_ts);
+          if (ts_clock_run)
+            @(negedge clk_ts);
           rst_ts_n = arg_a[0];
           ts_value = data[31:0];
         end
@@ -1626,6 +1684,25 @@ module ussch_tb;
           while ($realtime < ts_edge + real'(arg_a) * period_ns)
             @(negedge clk_core);
         end
+
+        // clk_ts stops after an edge whose count since the timestamp reset
+        // has the chosen parity
+        CMD_TS_STOP: begin
+          do begin
+            @(posedge clk_ts);
+            #1;
+          end while (ts_edges % 2 != int'(arg_a[0]));
+          ts_clock_run = 0;
+        end
+
+        CMD_CAND_BEAT:
+          candidate_beats[arg_a[4:0]].push_back(data);
+
+        CMD_CAND_GRANT:
+          candidate_grants[arg_a[4:0]].push_back(data);
+
+        CMD_CAND_CHECK:
+          check_candidates(int'(arg_a));
 
         // Timestamp reset at a chosen delay after a clk_ts edge, with a
         // sample presented only while the reset is asserted
