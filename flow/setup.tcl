@@ -56,7 +56,7 @@ set ::fp(macro_m5_pitch)    20.16
 
 set ::fp(trunk_rule)        clock_trunk
 set ::fp(trunk_layers)      {Metal4 Metal5}
-set ::fp(trunk_pin_reach)   1.0
+set ::fp(trunk_pin_reach)   1.5
 
 # ---------------------------------------------------------------
 # Scan

@@ -13,39 +13,37 @@ set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 set reach [expr {int($::fp(trunk_pin_reach) * $dbu)}]
 set lowest [[$tech findLayer [lindex $::fp(trunk_layers) 0]] getRoutingLevel]
+set stack {}
+for {set level 1} {$level <= $lowest} {incr level} {
+    lappend stack [$tech findRoutingLayer $level]
+}
 
+# The pin guides are drawn around each pin whole, since a pin that straddles
+# two GCells got its lower guides in one of them only.
 set cut 0
 set kept 0
 foreach net [fp_trunk_nets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                           [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                           [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] < $lowest} {
+            odb::dbGuide_destroy $guide
+            incr cut
+        }
     }
 
-    foreach guide [$net getGuides] {
-        set layer [$guide getLayer]
-        if {[$layer getRoutingLevel] >= $lowest} continue
-        set box [$guide getBox]
-        foreach pin $pins {
-            lassign $pin x0 y0 x1 y1
-            set x0 [expr {max($x0, [$box xMin])}]
-            set y0 [expr {max($y0, [$box yMin])}]
-            set x1 [expr {min($x1, [$box xMax])}]
-            set y1 [expr {min($y1, [$box yMax])}]
-            if {$x0 < $x1 && $y0 < $y1} {
-                odb::dbGuide_create $net $layer [$guide getViaLayer] [odb::new_Rect $x0 $y0 $x1 $y1] false
-                incr kept
+    set pins [lmap iterm [$net getITerms] { $iterm getBBox }]
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getBBox]
+    }
+    foreach box $pins {
+        set area [odb::new_Rect [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        for {set level 0} {$level < [llength $stack] - 1} {incr level} {
+            set guide [odb::dbGuide_create $net [lindex $stack $level] [lindex $stack [expr {$level + 1}]] $area false]
+            if {$level == 0} {
+                $guide setIsConnectedToTerm true
             }
+            incr kept
         }
-        odb::dbGuide_destroy $guide
-        incr cut
     }
 }
 puts "trunk_guides: $cut guides below [lindex $::fp(trunk_layers) 0] replaced by $kept pin guides"
