@@ -532,7 +532,10 @@ Gates and leaf drivers drive only leaf buffers, and each leaf buffer drives
 at most eight clock pins. The budget is about 1.3 ns for the trunk, 0.3 ns
 for the gate and 0.8 ns for the two-level leaf tree, 2.4 ns in all or
 2.54 ns with the aging derate, against the limit of 2.7 ns. Skew is held
-to 0.6 ns over all register and macro clock pins. Both figures are taken at
+to 0.6 ns over all register and macro clock pins. Within that window the
+SRAM clock pins are brought ahead of the registers, because an SRAM's
+clock-to-output of 7.4 ns at the slow corner leaves its read capture the
+tightest path while its address and data inputs keep more than 1 ns. Both figures are taken at
 the slow corner with the aging derate of 1.06 on clock cells and no OCV,
 because OCV is a margin of the timing checks, not a property of the tree.
 ``clk_ts`` follows the same rules.

@@ -50,3 +50,19 @@ router's, area is the placed cell area without macros.
      - 0
      - 0 (router), DRC pass
      - 0.738
+   * - `full_02 <full_02.rst>`_
+     - GDS, flow report only
+     - -0.61 (flow)
+     - -23.23 (flow)
+     - -0.17 (flow, both corners)
+     - 0
+     - 0 (router)
+     - 0.749
+   * - `full_03 <full_03.rst>`_
+     - GDS and full sign-off
+     - +0.073
+     - 0
+     - met / -0.013
+     - 0
+     - 0 (router), DRC pass
+     - 0.787

@@ -1,9 +1,16 @@
 name,figure,value
-ussch,cell_area_um2,738200
-ussch,core_area_um2,2.95005e+06
-ussch,die_area_um2,3.05708e+06
-ussch,hold_slack_ns,-0.067491
+ussch,bench_grants_per_kcycle,513
+ussch,bench_map_cycles,494
+ussch,cell_area_um2,786532
+ussch,core_area_um2,3.09612e+06
+ussch,die_area_um2,3.20573e+06
+ussch,excepted_endpoints,82
+ussch,exceptions,14
+ussch,hold_slack_ns,-0.01266
+ussch,max_delays_ns,8.695
 ussch,period_ns,8.695
-ussch,setup_slack_ns,-0.356871
-ussch,synth_cells,36767
-ussch,wire_length_um,3.20283e+06
+ussch,power_mw,65.07
+ussch,setup_slack_ns,0.072891
+ussch,synth_cells,41799
+ussch,timed_endpoints,27963
+ussch,wire_length_um,3.36071e+06
