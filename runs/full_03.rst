@@ -41,8 +41,7 @@ misses.
 ==========
 
 The sign-off run took about 80 minutes on 8 jobs, most of it in DRC
-(4,413 s). It
-passed 26 checks, among them setup at every mode and corner, hold at the
+(4,413 s). It passed 26 checks, among them setup at every mode and corner, hold at the
 slow and typical corners, structure, crossings (with the timestamp valid
 bit declared as a synchronizer), equivalence, the bench on the RTL and on
 the routed netlist, coverage, mutants, power, IR drop, routing, DRC and
@@ -67,7 +66,10 @@ and the record), which the tool asks to remove. The rows are updated, and
 * clock-pin slew at the typical corner: 245 ps on 3 of 5,887 pins against
   the tool's 150 ps.
 
-Nothing repairs transition, capacitance or hold after routing yet.
+Nothing repairs transition, capacitance or hold after routing yet. With
+the pending rows updated, a second run of the slack, clocks, electrical and
+record checks alone (``--only``) gave OPEN for the first three and PASS for
+the record.
 
 4 Own checks
 ============
