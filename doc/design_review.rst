@@ -15,8 +15,10 @@ table below keeps each finding with its failing case, its severity, the
 fix taken into the specification, and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``tb/README.rst``).
 Findings 14 to 19 come from a second review of the plan after the first
-layout. Each was given a test, run first on the design as it then stood
-(commit 699ef94), before any fix.
+layout. Each was given a test, run first on the design as it then stood,
+before any fix: the bench on commit 699ef94, and for findings 17 and 18 the
+full_01 database of commit b088aea, whose reset and timestamp logic is the
+same.
 
 .. list-table::
    :header-rows: 1
