@@ -356,10 +356,12 @@ class Script:
             step(self)
         self.lines = lines + self.lines
 
-    def candidate_trigger(self, models):
+    def candidate_trigger(self, models, during=None, between=None):
         """A MAP that starts from one of several states, one per model,
         which timing chooses among. The MAP and its descriptors must match
-        the prediction of one of them. The last model stays the script's."""
+        the prediction of one of them. The last model stays the script's.
+        during sends commands while the MAP is built, and between applies
+        their effect to each model after pass 1."""
         self.on_every_model(models, lambda script: script.settle())
         self.on_every_model(models, lambda script: script.wait_cfg())
         self.on_every_model(models, lambda script: script.map_target())
@@ -370,7 +372,7 @@ class Script:
             if model is not self.model:
                 refill, start = model.sample(target)
                 assert start == target and not refill
-                result = model.build_map(start)
+                result = model.build_map(start, between=between)
                 assert not result.closed
                 prediction = (result.beats(), result.descriptors())
                 if prediction not in predictions:
@@ -380,7 +382,7 @@ class Script:
         self.exact = False
         refill, start = self.set_ts(target)
         assert start == target and not refill
-        result = self.model.build_map(start)
+        result = self.model.build_map(start, between=between)
         assert not result.closed
         prediction = (result.beats(), result.descriptors())
         if prediction not in predictions:
@@ -394,6 +396,8 @@ class Script:
             for word in descriptors:
                 self.emit(CAND_GRANT, index, 0, word)
         self.lines.extend(step)
+        if during is not None:
+            during(self)
         self.maps += 1
         self.emit(WAIT_MAP, 24, self.maps)
         self.emit(CAND_CHECK, len(predictions))
@@ -1275,6 +1279,58 @@ def queued_maps(script):
     script.retire(flows)
 
 
+def held_refill(script):
+    """A refill sweep reaching flows that the walk has popped while
+    grant_ready is held low. Their refills wait behind their visits and
+    the sweep goes in flow order, so it cannot end before the stall is
+    lifted. Every rate is zero, so the order changes no state."""
+    script.note(31)
+    script.reset_assert()
+    script.reset_release()
+    script.setup(minislots=600, contention=2, ranging=1, frame=16,
+                 table=uniform_table([20, 30, 40, 50], words=16))
+    flows = list(range(200, 240))
+
+    def flow_qos(flow, rate):
+        return qos(sid=0x200 + flow, priority=5, profile=flow % 4, enable=1,
+                   rate=rate, burst=0x200, quantum=500)
+
+    for flow in flows:
+        script.qos_write(flow, flow_qos(flow, 0x1000))
+    script.wait_cfg()
+    script.refill(1)
+    for flow in flows:
+        script.qos_write(flow, flow_qos(flow, 0))
+    script.wait_cfg()
+    for flow in flows:
+        script.request(flow, 60 + flow % 40)
+    script.settle()
+    script.mode(MODE_GRANT_READY, HOLD_LOW)
+
+    def during(script):
+        script.emit(WAIT_CYCLES, 200)
+        script.reg_write(um.CTRL, script.model.registers[um.CTRL] | 2)
+        script.wait_cfg()
+        refill, start = script.set_ts(script.ts + 1024, 0, 1)
+        assert refill and start is None
+        script.model.refill()
+        script.emit(WAIT_CYCLES, 1500)
+
+        # Sweep and MAP build both still in progress
+        words = [um.header(um.REG_READ, 0, um.STATUS)]
+        response = script.packet(words, expect=False)
+        busy = script.model.status(map_busy=1, sweep_busy=1)
+        script.emit(CFG_EXPECT, 0, FULL_MASK, response[0])
+        script.emit(CFG_EXPECT, 1, FULL_MASK, busy)
+        script.wait_cfg()
+        script.mode(MODE_GRANT_READY, ALWAYS)
+    result = script.trigger(after=during)
+    assert not result.closed and len(result.grants) == len(flows)
+    script.poll(um.STATUS, 0x8, 0)
+    script.reg_write(um.CTRL, script.model.registers[um.CTRL] & ~2)
+    script.read_all_state(flows[::7])
+
+
 def make_backpressure():
     script = Script("backpressure")
     script.mode(MODE_REQ_GAPS, 1)
@@ -1289,6 +1345,7 @@ def make_backpressure():
     script.mode(MODE_GRANT_READY, RANDOM_HALF)
     queued_maps(script)
     script.read_counters()
+    held_refill(script)
     return script
 
 
@@ -2054,6 +2111,7 @@ def make_fairness():
     script.reset_release()
     recorded_only(script, record_priority=1)
     recorded_only(script, record_priority=0)
+    recorded_stall(script)
     return script
 
 
@@ -2140,6 +2198,78 @@ def recorded_only(script, record_priority):
     script.on_every_model(branches, between)
     script.candidate_trigger(branches)
     script.emit(CONSERVE, closing, max([later] + moved + padding))
+    script.reset_assert()
+    script.reset_release()
+
+
+def recorded_stall(script):
+    """Thirteen flows of priority 6 are popped behind a grant cut at
+    minislot 300 and recorded. In the next MAP a grant of 410 minislots at
+    priority 7 holds the packer while the record visits of priority 6 fill
+    the grant queue, so the walk waits among them. A flow of priority 6
+    requested during that wait is pushed after the walk noted the
+    sub-list lengths, so pass 1 must not pop it and pass 2 grants it."""
+    script.note(82)
+    script.setup(minislots=300, contention=0, ranging=0, frame=16,
+                 deficit_max=0, table=uniform_table([10, 10, 10, 10],
+                                                    words=16))
+    closing, holding, late = 40, 41, 120
+    recorded = list(range(100, 113))
+    leading = list(range(42, 46))
+    trailing = list(range(130, 150))
+
+    def flow_qos(flow, priority, quantum=200, enable=1):
+        return qos(sid=0x800 + flow, priority=priority, profile=flow % 4,
+                   enable=enable, rate=0xFFFF, burst=0xFFFF,
+                   quantum=quantum)
+
+    script.qos_write(closing, flow_qos(closing, 7, quantum=4095))
+    script.qos_write(holding, flow_qos(holding, 7, quantum=4095))
+    for flow in leading:
+        script.qos_write(flow, flow_qos(flow, 7))
+    for flow in recorded + [late]:
+        script.qos_write(flow, flow_qos(flow, 6))
+    for flow in trailing:
+        script.qos_write(flow, flow_qos(flow, 3))
+    script.wait_cfg()
+    script.refill(2)
+    script.request(closing, 4095)
+    for index, flow in enumerate(recorded):
+        script.request(flow, 150 + 10 * (index % 3))
+    script.settle()
+
+    branches = []
+    result = script.trigger(branches=branches)
+    assert result.closed and len(result.grants) == 1
+    script.model = branches[-1]
+    assert script.model.record == [(flow, 6) for flow in recorded]
+
+    def between_maps(script):
+        script.retire([closing])
+        script.reg_write(um.MAP_MINISLOTS, 1000)
+        script.request(holding, 4095)
+        for flow in leading:
+            script.request(flow, 50)
+        for flow in trailing:
+            script.request(flow, 100)
+        script.settle()
+        script.wait_cfg()
+    script.on_every_model(branches, between_maps)
+    assert script.model.toggle[6] == 0
+
+    # Every flow of priority 6 leaves its list in pass 1, so the model may
+    # take the request after pass 1 and push the flow in the same place
+    request = um.make_request(late, 180)
+
+    def during(script):
+        script.emit(WAIT_CYCLES, 150)
+        script.emit(REQ_SEND, 0, 0, request)
+
+    def between(model):
+        model.request(request)
+    script.candidate_trigger(branches, during=during, between=between)
+    script.settle()
+    script.emit(CONSERVE, closing, trailing[-1])
     script.reset_assert()
     script.reset_release()
 

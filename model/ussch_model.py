@@ -345,10 +345,10 @@ class Ussch:
         return start
 
     # MAP build: walk, grants, packing
-    def build_map(self, timestamp, extra=0):
+    def build_map(self, timestamp, extra=0, between=None):
         """Builds one MAP. extra is the number of pops and record visits
         still in flight when the MAP closes, whose grants are returned
-        whole."""
+        whole. between, if given, runs on the model after pass 1."""
         result = MapResult()
         result.sequence = self.sequence
         result.timestamp = timestamp
@@ -417,6 +417,8 @@ class Ussch:
 
         stopped = False
         for second in (0, 1):
+            if second and between is not None:
+                between(self)
             for priority in range(PRIORITIES - 1, -1, -1):
                 sub = self.lists[priority]
                 remaining = [len(sub[0]), len(sub[1])]
