@@ -30,7 +30,7 @@ KEY      = $(PYTHON) scripts/stage_key.py
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json,os,sys; d=json.load(open(sys.argv[1])); r=os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(r, f) for f in d["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan place cts route gds views ci ci-place report signoff \
+.PHONY: all synth floorplan place cts route eco gds views ci ci-place report signoff \
         check-floorplan check-trunk test-checks fourstate scan-flush check-clock \
         check-utilization test-own-checks clean FORCE
 all: gds
@@ -49,14 +49,16 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/config.mk@Floorplan flow/setup.tcl@O
                    "flow/setup.tcl@Shared queries" \
                    flow/outline.tcl flow/scan_swap.tcl flow/tracks.tcl flow/route_layers.tcl \
                    flow/macros.tcl flow/pdn.tcl
-GPLACE_INPUTS    = $(STAMPS)/floorplan.key flow/config.mk@Placement flow/pins.tcl flow/scan_stitch.tcl \
+GPLACE_INPUTS    = $(STAMPS)/floorplan.key flow/config.mk@Placement flow/pins.tcl flow/capture.tcl flow/scan_stitch.tcl \
                    flow/supplies.tcl
 PLACE_INPUTS     = $(STAMPS)/gplace.key
 CTS_INPUTS       = $(STAMPS)/place.key "flow/config.mk@Timing repair" "flow/config.mk@Clock tree" \
                    "flow/setup.tcl@Clock trunk" \
                    flow/clock.tcl flow/trunk.tcl flow/post_cts.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts.key flow/config.mk@Routing flow/supplies.tcl flow/trunk_guides.tcl
-FINAL_INPUTS     = $(STAMPS)/route.key
+ROUTE_INPUTS     = $(STAMPS)/cts.key flow/config.mk@Routing flow/supplies.tcl flow/route_setup.tcl \
+                   flow/trunk_guides.tcl
+ECO_INPUTS       = $(STAMPS)/route.key flow/eco.tcl
+FINAL_INPUTS     = $(STAMPS)/eco.key
 VIEWS_INPUTS     = $(STAMPS)/final.key flow/views.tcl constraints/ussch_func.sdc constraints/grade.tcl
 
 $(STAMPS)/synth.key: FORCE
@@ -71,7 +73,9 @@ $(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
 	@$(KEY) $@ $(CTS_INPUTS)
 $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
 	@$(KEY) $@ $(ROUTE_INPUTS)
-$(STAMPS)/final.key: $(STAMPS)/route.key FORCE
+$(STAMPS)/eco.key: $(STAMPS)/route.key FORCE
+	@$(KEY) $@ $(ECO_INPUTS)
+$(STAMPS)/final.key: $(STAMPS)/eco.key FORCE
 	@$(KEY) $@ $(FINAL_INPUTS)
 $(STAMPS)/views.key: $(STAMPS)/final.key FORCE
 	@$(KEY) $@ $(VIEWS_INPUTS)
@@ -85,6 +89,7 @@ floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 gds:       $(STAMPS)/final.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
@@ -111,7 +116,14 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	$(ORFS) do-route
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+# Slew, capacitance and hold repair on the extracted routed block. It reads
+# the router's 5_3_fillcell.odb and writes 5_route.odb in its place.
+$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	grep -q "eco: done" $(LOGS)/5_4_eco.log
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
 	$(ORFS) do-finish do-gds
 	touch $@
 

@@ -550,15 +550,17 @@ of a synchronizer.
 ============
 
 The core is a 1.6:1 rectangle at 52% utilization, counting cells and
-macros over the core. The plan's estimate of 0.56 mm2 of placed cells and
-0.880 mm2 of macros gave 1.44 / 0.52 = 2.77 mm2, or 2,100 x 1,310 um.
-``flow/outline.tcl`` derives the outline from the synthesized cell area,
-with flip-flops at their scan twin's area and a growth of 1.22 for the
-port, repair and tree buffers. The frozen RTL synthesizes to 0.562 mm2 of cell
-area, or 0.685 mm2 after growth, so the core is (0.685 + 0.880) / 0.52 =
-3.01 mm2, or 2,194.56 x 1,372.14 um (run place_02). Placement then reaches
-50.9%, and the tree and repair bring the routed design to about 55%
-(run full_01).
+macros over the core. The outline is fixed at RTL freeze from the routed
+cell area of run full_03 (0.787 mm2, buffers and tree included) and the
+macros (0.880 mm2). The core area is (0.787 + 0.880) / 0.52 = 3.206 mm2,
+and a 1.6:1 rectangle of that area is 2,265 x 1,415 um. On the 0.48 um site
+and 3.78 um row grid this gives 4,718 sites by 374 rows, or
+2,264.64 x 1,413.72 um (3.202 mm2). Margins of 14.88 um at the west and east
+and 15.12 um at the south and north make the die 2,294.40 x 1,443.96 um, or
+3,313,020 um2, inside the specification's limit of 3,320,000 um2.
+``flow/setup.tcl`` holds the outline, and it no longer follows the
+synthesized area. The routed design is held to 52% +/- 2 by the project's
+utilization check.
 
 The macros are 4,730 um wide in all, too wide for two rows, so they stand
 in three rows with two logic bands between them. Every macro's pins lie on

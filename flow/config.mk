@@ -75,6 +75,12 @@ export GPL_TIMING_DRIVEN    = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
+# Repair before routing works on estimated wires, and the extracted slew and
+# capacitance of run full_03 came out up to 23% above them (SRAM outputs at
+# 78.9 fF for a 64 fF limit), so repair aims 25% inside both limits.
+export SLEW_MARGIN          = 25
+export CAP_MARGIN           = 25
+
 # ---------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------
@@ -90,15 +96,21 @@ export TNS_END_PERCENT    = 100
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 120
+
+# Leaves of at most 8 registers for the Liberty fanout limit, within 40 um,
+# with the levels balanced, which took the register spread from 0.77 to
+# 0.63 ns at placement (trials cts and ctsb of run full_04). Each macro gets
+# a leaf of its own, since one leaf across all SRAMs reached 0.6 ns of slew.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -distance_between_buffers 120 \
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
+                  -macro_clustering_size 2 -macro_clustering_max_diameter 50
 
 # ---------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_setup.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/trunk_guides.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_FILLCELL_TCL     = $(FLOW_DIR)/supplies.tcl

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# outline.tcl    Core outline from the synthesized area
+# outline.tcl    Fixed core outline and its planned utilization
 # ---------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -37,16 +37,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Core and die
 # ---------------------------------------------------------------
 
-set core_area [expr {($cell_area * $::fp(growth) + $macro_area) / $::fp(utilization)}]
-if {$::fp(core_width) ne ""} {
-    set core_width $::fp(core_width)
-} else {
-    set core_width [expr {sqrt($core_area * $::fp(aspect))}]
-}
 set site_width 0.48
 set row_height 3.78
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $::fp(aspect) / $row_height) * $row_height}]
+set core_width  $::fp(core_width)
+set core_height $::fp(core_height)
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "outline.tcl: core size $size um is off the $step um grid"
+    }
+}
 
 # The middle row needs its three macros and three channels
 set middle_width $::fp(channel_min)
@@ -71,12 +70,12 @@ unset -nocomplain ::env(CORE_UTILIZATION)
 set report [open $::env(REPORTS_DIR)/2_outline.txt w]
 puts $report [format "cell_area_um2     %.0f" $cell_area]
 puts $report [format "macro_area_um2    %.0f" $macro_area]
-puts $report [format "growth            %.3f" $::fp(growth)]
 puts $report [format "utilization       %.3f" $::fp(utilization)]
 puts $report [format "core_width_um     %.2f" $core_width]
 puts $report [format "core_height_um    %.2f" $core_height]
 puts $report [format "aspect            %.4f" [expr {$core_width / $core_height}]]
-puts $report [format "planned_util_pct  %.2f" \
-    [expr {100.0 * ($cell_area * $::fp(growth) + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "die_area_um2      %.0f" [expr {$die_width * $die_height}]]
+puts $report [format "synth_util_pct    %.2f" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $report
 puts "outline: core $core_width x $core_height um, die $die_width x $die_height um"

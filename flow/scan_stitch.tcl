@@ -4,6 +4,9 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
+# Capture registers move before the chains are stitched by location
+source $::env(FLOW_DIR)/capture.tcl
+
 set block [ord::get_db_block]
 set ::scan_masters [dict values $::fp(scan_swap)]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]

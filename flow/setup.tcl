@@ -6,13 +6,14 @@
 # Outline
 # ---------------------------------------------------------------
 
-# Utilization counts cells and macros over the core. Flip-flops are counted
-# at their scan twin's area, and growth covers the port buffers and repair
-# buffers that placement adds. It is set from the placed design's area.
+# The outline is fixed at RTL freeze: a 1.6:1 core at 52% utilization of
+# the routed cells of run full_03 (0.787 mm2) and the macros (0.880 mm2),
+# snapped to the site and row grid. Utilization counts cells and macros over
+# the core.
+set ::fp(core_width)        2264.64
+set ::fp(core_height)       1413.72
 set ::fp(utilization)       0.52
 set ::fp(aspect)            1.6
-set ::fp(growth)            1.22
-set ::fp(core_width)        {}
 set ::fp(margin_x)          14.88
 set ::fp(margin_y)          15.12
 

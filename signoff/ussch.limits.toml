@@ -116,3 +116,13 @@ max    = 1000
 [[goal]]
 figure = "bench_grants_per_kcycle"
 min    = 500
+
+# ---------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------
+
+# 1.6:1 core at 52% utilization: 0.787 mm2 of routed cells and 0.880 mm2
+# of macros give a 2,265 x 1,415 um core, and the die adds the margins.
+[[goal]]
+figure = "die_area_um2"
+max    = 3320000
