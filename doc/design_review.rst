@@ -15,7 +15,7 @@ table below keeps each finding with its failing case, its severity, the
 fix taken into the specification, and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``tb/README.rst``).
 Findings 14 to 19 come from a second review of the plan after the first
-layout. Each was given a test, run first on the design as it then stood,
+layout, and finding 20 from the closure runs. Each was given a test, run first on the design as it then stood,
 before any fix: the bench on commit 699ef94, and for findings 17 and 18 the
 full_01 database of commit b088aea, whose reset and timestamp logic is the
 same.
@@ -214,6 +214,18 @@ same.
      - None needed. The specification already lets a visit grant only an
        eligible flow and clears ``listed`` otherwise.
      - ``test=traffic``
+   * - 20
+     - The plan brings the SRAM clock pins ahead of the registers within
+       the skew window, on the separate SRAM tree that the tree builder
+       draws from the port. The read path then has no common clock path
+       below the port, and the grade's derates apply to both whole trees
+       of about 2.8 ns. After the tree, the QoS read capture missed by
+       0.21 ns with its SRAM already at the edge of the window.
+     - serious
+     - The read-capture registers stand in front of the SRAM outputs, and
+       the SRAM clock pins join the register tree at the input of the
+       leaf that clocks those registers (datasheet, section 9).
+     - run full_04 (tree trials)
 
 2 Checked and sound
 ===================

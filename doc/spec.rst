@@ -532,13 +532,18 @@ Gates and leaf drivers drive only leaf buffers, and each leaf buffer drives
 at most eight clock pins. The budget is about 1.3 ns for the trunk, 0.3 ns
 for the gate and 0.8 ns for the two-level leaf tree, 2.4 ns in all or
 2.54 ns with the aging derate, against the limit of 2.7 ns. Skew is held
-to 0.6 ns over all register and macro clock pins. Within that window the
-SRAM clock pins are brought ahead of the registers, because an SRAM's
-clock-to-output of 7.4 ns at the slow corner leaves its read capture the
-tightest path while its address and data inputs keep more than 1 ns. Both figures are taken at
-the slow corner with the aging derate of 1.06 on clock cells and no OCV,
-because OCV is a margin of the timing checks, not a property of the tree.
-``clk_ts`` follows the same rules.
+to 0.6 ns over all register and macro clock pins. An SRAM's clock-to-output
+of 7.4 ns at the slow corner leaves its read capture the tightest path, so
+the read-capture registers are placed in front of the SRAM's data outputs,
+and the SRAM clock pins join the register tree at the input of the leaf
+that clocks most of those registers. The read path then shares its clock
+path down to that leaf, and the SRAM is clocked one leaf delay ahead of its
+capture. A tree of its own from the root, as the tree builder draws it,
+would leave the read path no common clock path, and the grade's derates on
+both whole trees would cost it about 0.5 ns. Insertion delay and skew are
+taken at the slow corner with the aging derate of 1.06 on clock cells and
+no OCV, because OCV is a margin of the timing checks, not a property of the
+tree. ``clk_ts`` follows the same rules.
 
 Scan has eight chains balanced within one register. Chains 0 to 6 hold
 ``clk_core`` registers. Chain 7 holds ``clk_core`` registers followed by the

@@ -38,7 +38,10 @@ PASS_THROUGH = ("sg13g2_buf_", "sg13g2_dlygate")
 
 # Grade figures of the slow corner, and the transition limits
 DERATES = {"data_late": 1.113, "clock_late": 1.146, "cell_early": 0.95, "net_late": 1.05, "net_early": 0.95}
+# The placed design lies below the routed target by what the tree, the
+# repairs and the post-route ECO add (3.95 points in run full_01)
 TOLERANCE_UTILIZATION = 2.0
+GROWTH_AFTER_PLACEMENT = 4.0
 TOLERANCE_ASPECT = 0.02
 
 
@@ -67,7 +70,7 @@ def read_setup():
         fields = line.split()
         if len(fields) == 5:
             macros.append(dict(zip(["role", "master", "pattern", "row", "place"], fields)))
-    for key in ("utilization", "aspect", "halo", "channel_min", "scan_chains"):
+    for key in ("core_width", "core_height", "utilization", "aspect", "halo", "channel_min", "scan_chains"):
         if key not in values:
             raise SystemExit(f"check_floorplan: FAIL, flow/setup.tcl sets no ::fp({key})")
     return values, macros
@@ -142,8 +145,14 @@ def check_outline(block, settings, report):
         used += area(block, master)
     utilization = 100.0 * used / (width * height)
     target = 100.0 * float(settings["utilization"])
-    report.check(abs(utilization - target) <= TOLERANCE_UTILIZATION,
-                 f"utilization {utilization:.2f}% against {target:.0f}% +/- {TOLERANCE_UTILIZATION:.0f} points")
+    low = target - GROWTH_AFTER_PLACEMENT - TOLERANCE_UTILIZATION
+    high = target + TOLERANCE_UTILIZATION
+    report.check(low <= utilization <= high,
+                 f"placed utilization {utilization:.2f}% within {low:.0f}% to {high:.0f}% "
+                 f"({target:.0f}% routed, less up to {GROWTH_AFTER_PLACEMENT:.0f} points of later growth)")
+    for name, size in (("core_width", width), ("core_height", height)):
+        wanted = float(settings[name])
+        report.check(abs(size - wanted) < 0.005, f"{name} {size:.2f} um against the fixed outline's {wanted:.2f} um")
     aspect = width / height
     wanted = float(settings["aspect"])
     report.check(abs(aspect / wanted - 1.0) <= TOLERANCE_ASPECT,
