@@ -32,7 +32,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json,os,sys; d=json.load(open(sys.argv
 
 .PHONY: all synth floorplan place cts route eco gds views ci ci-place report signoff \
         check-floorplan check-trunk test-checks fourstate scan-flush check-clock \
-        check-utilization test-own-checks clean FORCE
+        check-utilization test-own-checks update-views read-views clean FORCE
 all: gds
 
 # ---------------------------------------------------------------
@@ -59,7 +59,8 @@ ROUTE_INPUTS     = $(STAMPS)/cts.key flow/config.mk@Routing flow/supplies.tcl fl
                    flow/trunk_guides.tcl
 ECO_INPUTS       = $(STAMPS)/route.key flow/eco.tcl
 FINAL_INPUTS     = $(STAMPS)/eco.key
-VIEWS_INPUTS     = $(STAMPS)/final.key flow/views.tcl constraints/ussch_func.sdc constraints/grade.tcl
+VIEWS_INPUTS     = $(STAMPS)/final.key flow/views.tcl constraints/ussch_func.sdc constraints/ussch_shift.sdc \
+                   constraints/grade.tcl
 
 $(STAMPS)/synth.key: FORCE
 	@$(KEY) $@ $(SYNTH_INPUTS)
@@ -131,15 +132,42 @@ $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
 # Views
 # ---------------------------------------------------------------
 
-# LEF, netlist, SPEF, SDC and GDS from the slow session, and a Liberty model
-# from each corner's own session
+# A Liberty model from each corner's own session, and the SDC of each mode
+# from a slow session, the functional one with the LEF, netlist, SPEF and GDS
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift
+VIEW_RUN      = $(ORFS) VIEWS_DIR=$(CURDIR)/$(VIEWS) RUN_SCRIPT=$(CURDIR)/flow/views.tcl
 views: $(STAMPS)/views.done
 $(STAMPS)/views.done: $(STAMPS)/views.key $(STAMPS)/final.done
-	for corner in slow typ fast; do \
-	    $(ORFS) VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS) \
-	        RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run; \
+	for corner in $(VIEW_CORNERS); do \
+	    $(VIEW_RUN) VIEW_KIND=model VIEW_CORNER=$$corner VIEW_MODE=func \
+	        RUN_LOG_NAME_STEM=views_model_$$corner run; \
+	done
+	for mode in $(VIEW_MODES); do \
+	    $(VIEW_RUN) VIEW_KIND=constraints VIEW_CORNER=slow VIEW_MODE=$$mode \
+	        RUN_LOG_NAME_STEM=views_constraints_$$mode run; \
 	done
 	touch $@
+
+# The LEF and the models are kept in views/, and sign-off compares them
+# with the ones that it rebuilds
+update-views: $(STAMPS)/views.done
+	mkdir -p views
+	cp $(VIEWS)/ussch.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ussch_$(corner).lib) views/
+
+# The LEF and one corner's model under a top of their own, against the
+# block's own port timing at that corner
+READ_CORNER ?= slow
+READ_LEF    ?= $(CURDIR)/$(VIEWS)/ussch.lef
+READ_LIB    ?= $(CURDIR)/$(VIEWS)/ussch_$(READ_CORNER).lib
+READ_OUT     = $(CURDIR)/$(REPORTS)/read_views_$(READ_CORNER)
+read-views: $(STAMPS)/views.done
+	rm -rf $(READ_OUT)
+	for side in block view; do \
+	    $(ORFS) READ_SIDE=$$side READ_CORNER=$(READ_CORNER) READ_LEF=$(READ_LEF) READ_LIB=$(READ_LIB) \
+	        READ_OUT=$(READ_OUT) RUN_SCRIPT=$(CURDIR)/scripts/read_views.tcl \
+	        RUN_LOG_NAME_STEM=read_views_$${side}_$(READ_CORNER) run; \
+	done
 
 # ---------------------------------------------------------------
 # Checks
@@ -178,7 +206,7 @@ OWN_CHECKS = check-trunk scan-flush check-clock check-utilization fourstate test
 signoff: views
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	signoff run signoff/ussch.toml || status=1; \
+	signoff run signoff/ussch.toml --record -j $(NUM_CORES) || status=1; \
 	exit $$status
 
 # Feed points of the IR analysis, from the TopMetal1 stripes of the layout

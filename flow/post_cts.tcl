@@ -7,30 +7,6 @@ source $::env(FLOW_DIR)/trunk.tcl
 
 set block [ord::get_db_block]
 
-# Trunk nets
-set rule [[ord::get_db_block] findNonDefaultRule $::fp(trunk_rule)]
-if {$rule eq "NULL"} {
-    error "post_cts.tcl: no $::fp(trunk_rule) rule"
-}
-set trunk [fp_trunk_nets]
-foreach net $trunk {
-    $net setNonDefaultRule $rule
-    $net setSigType CLOCK
-}
-puts "post_cts: $::fp(trunk_rule) on [llength $trunk] trunk nets"
-
-# Leaf nets are free to use every signal layer. Kept as clock nets they would
-# be held to Metal4 and Metal5 with the trunk, and the stacked vias down to
-# some 6,000 register clock pins crowded the middle row's channels.
-set leaf_count 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [lsearch -exact $trunk $net] >= 0} continue
-    if {[$net getBTermCount] > 0} continue
-    $net setSigType SIGNAL
-    incr leaf_count
-}
-puts "post_cts: $leaf_count leaf clock nets on the signal layers"
-
 # Clock buffers over the fanout limit
 # The tree builder can hang a whole gated branch on one root buffer (32 loads
 # under the through bus's stage-one gate). Such loads are split into groups
@@ -171,9 +147,10 @@ proc arrival_range {arrivals} {
 # Leaf balance
 # Gated branches come out of the tree builder up to 0.6 ns ahead of the
 # latest registers, which leaves no room in the 0.6 ns skew window for the
-# SRAMs, clocked one leaf ahead of their capture registers. Each clock gate and leaf driver whose registers arrive
-# more than 0.45 ns ahead of the latest one gets a buffer ahead of its clock
-# input, a gate before its leaves, until it is inside.
+# SRAMs, clocked one leaf ahead of their capture registers. Each clock gate
+# and leaf driver whose registers arrive more than 0.45 ns ahead of the
+# latest one gets a buffer ahead of its clock input, a gate before its
+# leaves, until it is inside.
 set register_window 0.45
 set balance_buffers 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -308,6 +285,32 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "post_cts: $upsized leaf drivers upsized, $leaf_buffers buffers added for clock-pin slew"
 puts "post_cts: [dict size [slow_clock_pins $clock_slew_target]] nets left above $clock_slew_target ns of clock-pin slew"
+
+# Trunk nets
+# Taken once every tree edit above is done, since a net that loses its last
+# register to a leaf buffer becomes a trunk net.
+set rule [[ord::get_db_block] findNonDefaultRule $::fp(trunk_rule)]
+if {$rule eq "NULL"} {
+    error "post_cts.tcl: no $::fp(trunk_rule) rule"
+}
+set trunk [fp_trunk_nets]
+foreach net $trunk {
+    $net setNonDefaultRule $rule
+    $net setSigType CLOCK
+}
+puts "post_cts: $::fp(trunk_rule) on [llength $trunk] trunk nets"
+
+# Leaf nets are free to use every signal layer. Kept as clock nets they would
+# be held to Metal4 and Metal5 with the trunk, and the stacked vias down to
+# some 6,000 register clock pins crowded the middle row's channels.
+set leaf_count 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [lsearch -exact $trunk $net] >= 0} continue
+    if {[$net getBTermCount] > 0} continue
+    $net setSigType SIGNAL
+    incr leaf_count
+}
+puts "post_cts: $leaf_count leaf clock nets on the signal layers"
 
 repair_timing_helper
 detailed_placement

@@ -76,3 +76,23 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/ussch.lef"
+built     = "build/flow/views/base/ussch.lef"
+
+[[rebuilt]]
+committed = "views/ussch_slow.lib"
+built     = "build/flow/views/base/ussch_slow.lib"
+
+[[rebuilt]]
+committed = "views/ussch_typ.lib"
+built     = "build/flow/views/base/ussch_typ.lib"
+
+[[rebuilt]]
+committed = "views/ussch_fast.lib"
+built     = "build/flow/views/base/ussch_fast.lib"
