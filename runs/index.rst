@@ -66,3 +66,11 @@ router's, area is the placed cell area without macros.
      - 0
      - 0 (router), DRC pass
      - 0.787
+   * - `full_04 <full_04.rst>`_
+     - GDS, ECO stage, sign-off (part)
+     - +0.064
+     - 0
+     - +0.104 / +0.039
+     - 0
+     - 0 (router), DRC not finished
+     - 0.828

@@ -1,0 +1,224 @@
+.. ===========================================================================
+.. full_04.rst    Closure pass on the fixed outline, with post-route ECO
+.. ===========================================================================
+
+=======================
+Run full_04
+=======================
+
+1 Set-up
+========
+
+full_04 is the first pass on the outline fixed at RTL freeze (core
+2,264.64 x 1,413.72 um, die 3,313,020 um2). It ran in ``build/`` of the main
+checkout on 6 to 10 threads, from synthesis to GDS, with the flow of commit
+225b5d6 and the lifted trunk guides of commit ff7866e. The tree step was run
+five times on the same placement before the routed pass, and those trials
+are kept below because they decided the flow. The sign-off run and the own
+checks are described in section 5.
+
+2 Placement
+===========
+
+The 249 read-capture registers were moved in front of their SRAM outputs
+after global placement, and repair aimed 25% inside the slew and
+capacitance limits. Placement gave +0.15 ns of setup at the slow corner,
+and utilization was 49.09% at global placement. No SRAM output missed its
+capacitance limit at any later stage (78.9 fF on five outputs in full_03).
+
+3 Clock tree
+============
+
+The tree trials were judged after the post-tree repair, with placement
+parasitics. Arrivals are late rising arrivals at the slow corner with the
+aging derate only, as the own clock check takes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Register arrivals (ns)
+     - QoS read output slack (ns)
+     - WNS after repair (ns)
+   * - cts
+     - stock leaves (60 um), SRAM delay buffers removed by slack
+     - 2.338 to 3.112
+     - -0.254
+     - -0.06
+   * - ctsb
+     - 40 um leaves, balanced levels
+     - 2.427 to 3.056
+     - -0.258
+     - -0.07
+   * - cts3
+     - as ctsb, with leaf balance and SRAM pins moved up their chain
+     - 2.830 to 3.275 (flow derates)
+     - -0.366
+     - -0.64
+   * - cts5
+     - SRAM pins on the register tree at the capture leaf
+     - 2.798 to 3.245 (flow derates)
+     - +0.231
+     - 0.00
+
+The SRAM tree that the tree builder draws from the port shares no clock
+path with the registers below the port. With the grade's derates on both
+whole trees, the read capture loses about 0.5 ns, which no placement of the
+SRAM pins inside the 0.6 ns skew window could win back::
+
+    clk_core (in)                       0.353   launch, SRAM tree
+    delaybuf_28_clk_core/X              2.919
+    u_flow_engine.qos_memory.u_macro/A_CLK  3.645
+    clkbuf_regs_0_clk_core/X            9.241   capture, register tree
+    u_flow_engine.qos_memory.rdata[28]$_DFF_P_/CLK  11.139
+    clock reconvergence pessimism       0.000
+    slack (VIOLATED)                   -0.656
+
+In the kept flow the SRAM clock pins are taken off before the tree and hung
+afterwards on the input net of the leaf that clocks most of their capture
+registers. The read path then shares the tree down to that leaf.
+
+4 Routing and ECO
+=================
+
+Global routing had no overflow (27.9% of the derated resources). Detailed
+routing ended with 0 violations after two antenna rounds. The ECO stage
+(``make eco``) then read the routed database with extracted parasitics
+(slow and fast corners loaded together, flow constraints)::
+
+    eco before slow slew          21 pins  worst   1.136 ns  u_packer.g_slot[7].u_gate.u_cell/GATE
+    eco before slow capacitance    0 pins
+    eco before slow setup        WNS  -0.035 ns  TNS   -0.059 ns
+    eco before fast hold         WNS  -0.071 ns  TNS   -0.285 ns
+
+It repaired slew and capacitance on the extracted parasitics with a 20%
+margin, repaired setup only because it missed, and repaired hold with a
+0.03 ns margin. The incremental route of the changed nets moved others, so
+a second round repaired the hold misses that the first one left::
+
+    eco round1 slow setup        WNS   0.065 ns  TNS    0.000 ns
+    eco round1 fast hold         WNS  -0.088 ns  TNS   -0.588 ns
+    eco after  slow slew           0 pins
+    eco after  slow setup        WNS   0.064 ns  TNS    0.000 ns
+    eco after  slow hold         WNS   0.104 ns  TNS    0.000 ns
+    eco after  fast hold         WNS   0.030 ns  TNS    0.000 ns
+    eco: 136 cells added, 62 resized, 0 removed
+    eco: done in 3078 s
+
+Setup did not degrade, unlike the ECO trial on full_01 (-0.357 to -1.164
+ns). That trial's databases are no longer on hand, so its cause could not
+be read from its paths. The stage now repairs setup only where the routed
+design misses it.
+
+The transition misses are the enables of the packer's clock gates. Each
+gate is placed among its 68 registers, 100 to 280 um from the logic that
+drives its enable (a ``nor2_1``, or a buffer that repair added), and the
+enable is routed on the lower layers.
+
+5 Sign-off
+==========
+
+The sign-off run was split so that it could finish in the session. All
+checks except DRC and ``rebuilt`` ran in one run with ``--record -j 6``,
+DRC in a run of its own, and ``rebuilt`` in a third once the views were
+written. At the time of writing the main run had reported::
+
+    PASS  structure    7 of 7 items passed, 35 s
+    PASS  crossings    5 of 5 items passed, 143 s
+    FAIL  parasitics   0 of 3 items passed, 262 s
+            fail slow_1p08V_125C: 110 of 47642 loaded nets have no or partial parasitics (unrouted or open?): delaynet_5_clk_core, clknet_0_clk_ts, ...
+    FAIL  electrical   19 of 20 items passed, 263 s
+            fail pending/*: nothing fails under the pending row ussch:electrical:*: remove the row
+    FAIL  slack        36 of 38 items passed, 265 s
+            fail pending/hold/func/fast_1p32V_m40C: nothing fails under the pending row ...
+    OPEN  clocks       14 of 16 items passed, 682 s
+            fail slew/func/typ_1p20V_25C: 269.13 ps (at most 150), u_packer.g_target[2].target[15]$_DFFE_PP_/CLK; 2 of 5887 pins over
+    PASS  sdc          23 of 23 items passed, 832 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+
+It also passed lock, design, size, bench, equiv, coverage, antenna, grid,
+corners, placement, exceptions and constrained. Worst slack in the sign-off
+timing was +0.064 ns (setup, slow) and +0.039 ns (hold, fast), with hold
++0.104 ns at slow. The electrical and fast-hold rows of full_03 are removed
+from ``signoff/pending``, since nothing fails under them.
+
+The parasitics failure is new. All 110 nets are clock nets. The routed
+database before the ECO stage (``5_3_fillcell.odb``) extracts with no net
+split into separate RC networks, and the ECO's output (``5_route.odb``)
+with the same 110, so the ECO stage caused it, either in the way it copies
+and restores each net's wiring around its extraction or in its incremental
+route of the trunk nets without the trunk guides. Until it is fixed the
+slack, clock and electrical figures above rest on partial parasitics of
+those 110 nets. LVS, DRC, gatesim, mutants, power, IR, routing and the
+record had not finished when this record was written, and their outcome is
+not stated here.
+
+The own checks on the final database gave::
+
+    check_clock:   insertion delay 2.698 ns (limit 2.7), skew 0.543 ns (limit 0.6)
+    check_clock: PASS
+    check_placed: utilization 53.34% (cells and macros over the core) against 52% +/- 2 points
+    scan_flush: PASS, 8 chains of 735 to 736 registers shift in 6_final.odb
+    check_trunk: FAIL, 959 segments off Metal4 and Metal5 or under twice the minimum width
+
+The views were written from the final database (``make views``), copied to
+``views/`` and read back at the slow corner (``make read-views``)::
+
+    read_views: 0 abstract faults, 0 figures missing, 0 beyond 0.010 ns
+
+The typical and fast models were not read back in this run.
+
+6 Trunk
+=======
+
+The trunk check on the routed database before the ECO stage found 554 of
+6,930 segments off the rule, and 959 of 6,947 on the final database, since
+the ECO's incremental route rerouted trunk nets without the trunk guides. 173 of them (10,538 um) lie on 10 nets that carry no trunk rule at
+all: the clock-pin slew step of the tree script gave a register hung on a
+branch buffer a leaf buffer of its own after the trunk rule had been
+assigned, so these nets became trunk nets at minimum width on the signal
+layers. The rule is now assigned after every tree edit; a tree run with
+that order (trial b05, not routed) left no trunk net without the rule. The
+other 381 segments (2,463 um) are Metal2 and Metal3 runs between nearby
+trunk pins, where the router left the lifted guides.
+
+7 Comparison
+============
+
+The figures below compare full_03 with full_04 (sign-off figures, or the
+own checks where named).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full_03
+     - full_04
+   * - Setup, slow (ns)
+     - +0.073
+     - +0.064
+   * - Hold, slow / fast (ns)
+     - +0.001 / -0.013
+     - +0.104 / +0.039
+   * - Transition misses (pins)
+     - 95, up to 1.372 ns
+     - 0
+   * - Capacitance misses (pins)
+     - 5, up to 78.9 fF
+     - 0
+   * - Clock-pin slew at typical (ps, pins)
+     - 245, 3
+     - 269, 2
+   * - Insertion / skew, own check (ns)
+     - 2.584 / 1.274
+     - 2.698 / 0.543
+   * - Trunk segments off the rule
+     - 194
+     - 959
+   * - Nets with split parasitics
+     - 0
+     - 110
+   * - Utilization, final
+     - 53.83%
+     - 53.34%
