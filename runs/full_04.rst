@@ -138,21 +138,39 @@ written. At the time of writing the main run had reported::
     PASS  rebuilt      4 of 4 items passed, 1 s
 
 It also passed lock, design, size, bench, equiv, coverage, antenna, grid,
-corners, placement, exceptions and constrained. Worst slack in the sign-off
+corners, placement, exceptions, constrained, power, macros, gatesim,
+mutants, rtl and IR. Worst slack in the sign-off
 timing was +0.064 ns (setup, slow) and +0.039 ns (hold, fast), with hold
 +0.104 ns at slow. The electrical and fast-hold rows of full_03 are removed
 from ``signoff/pending``, since nothing fails under them.
 
-The parasitics failure is new. All 110 nets are clock nets. The routed
-database before the ECO stage (``5_3_fillcell.odb``) extracts with no net
-split into separate RC networks, and the ECO's output (``5_route.odb``)
-with the same 110, so the ECO stage caused it, either in the way it copies
-and restores each net's wiring around its extraction or in its incremental
-route of the trunk nets without the trunk guides. Until it is fixed the
-slack, clock and electrical figures above rest on partial parasitics of
-those 110 nets. LVS, DRC, gatesim, mutants, power, IR, routing and the
-record had not finished when this record was written, and their outcome is
-not stated here.
+The routing check then found the cause of the parasitics failure::
+
+    FAIL  routing      4 of 8 items passed, 1071 s
+            fail opens: 110 of 47807 signal nets open: clk_core (clkbuf_regs_0_clk_core/A on Metal1 at 1149.890 757.685 um does not reach port clk_core), ...
+            fail rules/Min_Area/Metal4: 76 in .../routing/violations.txt: clk_core at 1284.480 746.340 um, ...
+            fail rules/Min_Area/Metal5: 132 in .../routing/violations.txt: clknet_0_clk_core_regs at 1263.840 756.840 um, ...
+
+All 110 open nets are clock nets (107 ``clknet``, 2 ``delaynet`` and the
+``clk_core`` port net). The routed database before the ECO stage
+(``5_3_fillcell.odb``) extracts with no net split into separate RC
+networks, and the ECO's output (``5_route.odb``) with the same 110, so the
+ECO stage left them open. Its way of copying and restoring each net's
+wiring around extraction was tried alone on the routed database and split
+no net, which leaves its incremental global and detailed route of the
+trunk nets, without the trunk guides, as the cause. The layout of full_04
+is therefore not usable as it stands, and its slack, clock and electrical
+figures rest on those open nets. The checks passed by the same run are
+mutants, gatesim, rtl, macros, power (76.69 mW on the workload, against
+65.07 mW in full_03) and IR. LVS found the same 110 nets open::
+
+    FAIL  lvs          13 of 14 items passed, 1506 s
+            fail opens: 110 opens: clknet_8_255_0_clk_core_regs is in 2 pieces, the smallest with clkbuf_leaf_577_clk_core_regs/A (1990.80, 1094.31), ...
+    SIGNOFF FAIL ussch (not signed off): 22 passed; failed: routing, lvs, parasitics, slack, electrical; open: clocks; not applicable: frozen, levels, faults, record; not run: drc, rebuilt
+
+The slack and electrical failures are the stale pending rows named above.
+``runs/signoff.csv`` holds the 15 figures of this run. DRC had not finished
+when this record was written, and its outcome is not stated here.
 
 The own checks on the final database gave::
 
@@ -216,9 +234,9 @@ own checks where named).
    * - Trunk segments off the rule
      - 194
      - 959
-   * - Nets with split parasitics
+   * - Open nets (routing check)
      - 0
-     - 110
+     - 110, all clock nets, after the ECO stage
    * - Utilization, final
      - 53.83%
      - 53.34%
