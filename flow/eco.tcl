@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/trunk.tcl
 set eco_start [clock seconds]
 
 # ---------------------------------------------------------------
@@ -318,6 +320,36 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $masters_start] + $added - [llength [$block getInsts]]}]
 utl::report "eco: $added cells added, $resized resized, $removed removed"
+
+# ---------------------------------------------------------------
+# Trunk reroute
+# ---------------------------------------------------------------
+
+# The incremental routes above reroute trunk nets on the global router's
+# guides, and in run full_04 they left 110 clock nets open. Every trunk net
+# is routed again, on the trunk guides.
+set trunk [fp_trunk_nets]
+log_cmd global_route -start_incremental
+foreach net $trunk {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_trunk.rpt
+proc eco_trunk_guides {} { source $::env(FLOW_DIR)/trunk_guides.tcl }
+eco_trunk_guides
+eco_route
+set iteration 0
+while {[check_antennas] && $iteration < 3} {
+    repair_antennas
+    eco_route
+    incr iteration
+}
+set violations [drt::detailed_route_num_drvs]
+puts "eco: trunk reroute of [llength $trunk] nets, $violations detailed route violations"
+if {$violations > 0} {
+    error "eco.tcl: $violations detailed route violations after the trunk reroute"
+}
 
 # ---------------------------------------------------------------
 # Fill and results

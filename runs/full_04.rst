@@ -169,8 +169,13 @@ mutants, gatesim, rtl, macros, power (76.69 mW on the workload, against
     SIGNOFF FAIL ussch (not signed off): 22 passed; failed: routing, lvs, parasitics, slack, electrical; open: clocks; not applicable: frozen, levels, faults, record; not run: drc, rebuilt
 
 The slack and electrical failures are the stale pending rows named above.
-``runs/signoff.csv`` holds the 15 figures of this run. DRC had not finished
-when this record was written, and its outcome is not stated here.
+``runs/signoff.csv`` holds the 15 figures of this run. DRC, in its own run
+on the same GDS, failed on the stubs of the open nets::
+
+    FAIL  drc          3 of 6 items passed, 3947 s
+            fail rule/M4.b: 1 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 μm.' at (1596.48, 870.45) in ussch
+            fail rule/M4.d: 76 of 'Min. Metal4 area (µm²) = 0.144' at (1231.20, 1222.20) in ussch, ...
+            fail rule/M5.d: 132 of 'Min. Metal5 area (µm²) = 0.144' at (1723.68, 1081.92) in ussch, ...
 
 The own checks on the final database gave::
 
@@ -187,7 +192,47 @@ The views were written from the final database (``make views``), copied to
 
 The typical and fast models were not read back in this run.
 
-6 Trunk
+6 Trunk reroute after the ECO
+=============================
+
+To close the opens, every trunk net of the ECO output was routed again on
+the trunk guides (global route of the cleared nets, ``trunk_guides.tcl``,
+detailed route), as trial e05 on the same database, and the final stage
+was run on the result. This step is now the end of ``flow/eco.tcl``; in
+full_04 it ran as a separate script with the same commands::
+
+    trunk_reroute: 557 trunk nets cleared
+    trunk_guides: 1584 lower guides lifted to Metal4 and Metal5, 21307 pin guides
+    trunk_reroute: 0 violations
+
+The e05 database extracts with no split net. A sign-off run of the
+routing, LVS, parasitics, slack, clocks and electrical checks on it
+(``--only``) gave::
+
+    PASS  electrical   19 of 19 items passed, 124 s
+    PASS  slack        36 of 36 items passed, 129 s
+    OPEN  clocks       14 of 16 items passed, 396 s
+            fail slew/func/typ_1p20V_25C: 269.95 ps (at most 150), u_packer.g_target[2].target[15]$_DFFE_PP_/CLK; 2 of 5887 pins over
+    FAIL  routing      6 of 7 items passed, 779 s
+            fail pending/*: nothing fails under the pending row ussch:routing:*: remove the row
+
+The routing failure is only the pending row of the opens, which no longer
+fail there. The parasitics failure is of the same kind.
+LVS_E05
+
+Worst slack was +0.042 ns (setup, slow), +0.122 ns (hold, slow) and
++0.059 ns (hold, fast). With the trunk whole, the own clock check fails on
+insertion delay::
+
+    check_clock:   latest    2.883 ns at u_packer.g_slot[14].entry[1]$_DFF_P_/CLK (sg13g2_sdfrbpq_1, driven by sg13g2_buf_16)
+    check_clock:   macros    2.391 to  2.554 ns
+    check_clock:   insertion delay 2.883 ns (limit 2.7), skew 0.503 ns (limit 0.6)
+
+The 2.698 ns of the ECO output was measured with 110 clock nets open, and
+is not a valid figure. The trunk check on e05 found 658 of 7,841 segments
+off the rule, 10.5 mm of them on the 10 nets without the trunk rule.
+
+7 Trunk
 =======
 
 The trunk check on the routed database before the ECO stage found 554 of
@@ -201,24 +246,24 @@ that order (trial b05, not routed) left no trunk net without the rule. The
 other 381 segments (2,463 um) are Metal2 and Metal3 runs between nearby
 trunk pins, where the router left the lifted guides.
 
-7 Comparison
+8 Comparison
 ============
 
-The figures below compare full_03 with full_04 (sign-off figures, or the
-own checks where named).
+The figures below compare full_03 with full_04 after the trunk reroute
+(e05), from sign-off or from the own checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - full_03
-     - full_04
+     - full_04 (e05)
    * - Setup, slow (ns)
      - +0.073
-     - +0.064
+     - +0.042
    * - Hold, slow / fast (ns)
      - +0.001 / -0.013
-     - +0.104 / +0.039
+     - +0.122 / +0.059
    * - Transition misses (pins)
      - 95, up to 1.372 ns
      - 0
@@ -227,16 +272,16 @@ own checks where named).
      - 0
    * - Clock-pin slew at typical (ps, pins)
      - 245, 3
-     - 269, 2
+     - 270, 2
    * - Insertion / skew, own check (ns)
      - 2.584 / 1.274
-     - 2.698 / 0.543
+     - 2.883 / 0.503
    * - Trunk segments off the rule
      - 194
-     - 959
+     - 658
    * - Open nets (routing check)
      - 0
-     - 110, all clock nets, after the ECO stage
+     - 110 after the ECO stage, 0 after the trunk reroute
    * - Utilization, final
      - 53.83%
      - 53.34%
