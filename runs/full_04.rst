@@ -216,9 +216,13 @@ routing, LVS, parasitics, slack, clocks and electrical checks on it
     FAIL  routing      6 of 7 items passed, 779 s
             fail pending/*: nothing fails under the pending row ussch:routing:*: remove the row
 
-The routing failure is only the pending row of the opens, which no longer
-fail there. The parasitics failure is of the same kind.
-LVS_E05
+    FAIL  lvs          14 of 15 items passed, 1147 s
+            fail pending/opens: nothing fails under the pending row ussch:lvs:opens: remove the row
+    SIGNOFF FAIL ussch (not signed off): 2 passed; failed: routing, lvs, parasitics; open: clocks; ...
+
+The routing, LVS and parasitics failures are only the pending rows of the
+opens, which no longer fail there: e05 is LVS clean and has no open net.
+DRC was not run on e05.
 
 Worst slack was +0.042 ns (setup, slow), +0.122 ns (hold, slow) and
 +0.059 ns (hold, fast). With the trunk whole, the own clock check fails on
