@@ -67,10 +67,18 @@ router's, area is the placed cell area without macros.
      - 0 (router), DRC pass
      - 0.787
    * - `full_04 <full_04.rst>`_
-     - GDS, ECO stage, sign-off (part)
+     - GDS, ECO stage, sign-off; 110 clock nets open
      - +0.064
      - 0
      - +0.104 / +0.039
      - 0
-     - 0 (router), DRC not finished
+     - 0 (router), DRC 209 markers
+     - 0.828
+   * - `full_04 e05 <full_04.rst>`_
+     - trunk reroute on the ECO output, GDS, sign-off in part
+     - +0.042
+     - 0
+     - +0.122 / +0.059
+     - 0
+     - 0 (router), routing check clean, DRC not run
      - 0.828
