@@ -185,8 +185,10 @@ The own checks on the final database gave::
     scan_flush: PASS, 8 chains of 735 to 736 registers shift in 6_final.odb
     check_trunk: FAIL, 959 segments off Metal4 and Metal5 or under twice the minimum width
 
-The views were written from the final database (``make views``), copied to
-``views/`` and read back at the slow corner (``make read-views``)::
+The views were written from the final database of the ECO output, before
+the trunk reroute and so with the 110 open clock nets (``make views``),
+copied to ``views/`` and read back at the slow corner (``make
+read-views``)::
 
     read_views: 0 abstract faults, 0 figures missing, 0 beyond 0.010 ns
 
