@@ -101,8 +101,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # with the levels balanced, which took the register spread from 0.77 to
 # 0.63 ns at placement (trials cts and ctsb of run full_04). Each macro gets
 # a leaf of its own, since one leaf across all SRAMs reached 0.6 ns of slew.
+# A branch buffer every 300 um in place of every 120 um: on the routed
+# trial e05 of run full_04 the latest register sat 17 buffers of about
+# 0.12 ns each below the root, 2.88 ns against the limit of 2.7 ns. With
+# 300 um the registers' arrivals at placement came out at 2.00 to 2.44 ns
+# against 2.80 to 3.25 ns with 120 um (trials b05 and t2 of run full_05,
+# same placement).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-                  -distance_between_buffers 120 \
+                  -distance_between_buffers 300 \
                   -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
                   -macro_clustering_size 2 -macro_clustering_max_diameter 50
 

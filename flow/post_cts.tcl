@@ -48,6 +48,53 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "post_cts: $split clock buffers split to the fanout limit of $fanout_limit"
 
+# Registers on branch nets
+# The tree builder hangs some registers directly on a branch net, one level
+# above the leaves, and up to 600 um from its driver. Their routed wires
+# came out slower than placement estimates (in run full_04 one such pin,
+# 360 um from its buffer, had 0.30 ns of slew at the slow corner and 270 ps
+# at the typical one, against the bar of 150 ps). Each register that shares
+# a net with clock buffers or gates and lies more than 60 um from the driver
+# gets a buffer of its own beside it, which also puts it at leaf depth.
+set branch_distance 60.0
+set branch_buffers 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set driver NULL
+    set tree_loads 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_*lgcp_* [$master getName]]} {
+            incr tree_loads
+        } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        }
+    }
+    if {$driver eq "NULL" || $tree_loads == 0 || ![llength $registers]} continue
+    set driver_name [[$driver getInst] getName]
+    if {![regexp {^(clkbuf|delaybuf)} $driver_name] && ![string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] - dx dy
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] - x y
+        set distance [expr {double(abs($x - $dx) + abs($y - $dy)) / $dbu}]
+        if {$distance <= $branch_distance} continue
+        set inst [$iterm getInst]
+        insert_buffer -buffer_cell sg13g2_buf_8 \
+            -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name branchbuf_$branch_buffers -net_name branchnet_$branch_buffers
+        incr branch_buffers
+    }
+}
+puts "post_cts: $branch_buffers registers on branch nets given a buffer of their own"
+if {$branch_buffers > 0} {
+    detailed_placement
+}
+
 # The port delays count from the registers' mean clock arrival, which exists
 # only once the tree is built, so the constraints are read again here before
 # the repair that the flow's own step was told to skip.
