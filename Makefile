@@ -32,7 +32,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json,os,sys; d=json.load(open(sys.argv
 
 .PHONY: all synth floorplan place cts route eco gds views ci ci-place report signoff \
         check-floorplan check-trunk test-checks fourstate scan-flush check-clock \
-        check-utilization test-own-checks update-views read-views clean FORCE
+        check-utilization test-own-checks update-views read-views integration-figures clean FORCE
 all: gds
 
 # ---------------------------------------------------------------
@@ -258,6 +258,14 @@ report: $(RESULTS)/$(REPORT_STAGE).odb
 	for mode in func shift; do for corner in slow fast; do \
 	    $(ORFS) REPORT_STAGE=$(REPORT_STAGE) REPORT_MODE=$$mode REPORT_CORNER=$$corner \
 	        RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_$${mode}_$$corner run; \
+	done; done
+
+# Clock figures of the integration notes, one session a mode and corner
+integration-figures: $(STAMPS)/final.done
+	for mode in func shift; do for corner in slow fast; do \
+	    $(ORFS) FIGURE_MODE=$$mode FIGURE_CORNER=$$corner \
+	        RUN_SCRIPT=$(CURDIR)/scripts/integration_figures.tcl \
+	        RUN_LOG_NAME_STEM=integration_figures_$${mode}_$$corner run; \
 	done; done
 
 # ---------------------------------------------------------------
