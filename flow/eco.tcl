@@ -163,6 +163,45 @@ proc eco_route {} {
     }
 }
 
+# Register clock pins over the slew target, by net
+proc eco_slow_clock_pins {target} {
+    set nets {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {[get_property $pin slew_max] <= $target} continue
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    return $nets
+}
+
+proc eco_clock_pin_slew {target} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set nets [eco_slow_clock_pins $target]
+    set upsized 0
+    set buffered 0
+    dict for {net_name pins} $nets {
+        set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index >= 0 && $index < [llength $sizes] - 1} {
+            log_cmd replace_cell [get_cells -of_objects $driver] [lindex $sizes [expr {$index + 1}]]
+            incr upsized
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] - px py
+            set x [expr {$x + [ord::dbu_to_microns $px] / [llength $pins]}]
+            set y [expr {$y + [ord::dbu_to_microns $py] / [llength $pins]}]
+        }
+        log_cmd insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_clock -net_name eco_clock_net
+        incr buffered
+    }
+    puts "eco: [dict size $nets] leaf nets with clock pins over $target ns, $upsized drivers upsized, $buffered buffers added"
+}
+
 # One round: repair, place the changed cells, route the changed nets.
 # The first round repairs everything; a later one only what routing upset.
 proc eco_round {round {electrical 0}} {
@@ -200,6 +239,14 @@ proc eco_round {round {electrical 0}} {
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name eco_cap -net_name eco_cap_net
         }
+
+        # Register clock pins are held to 0.16 ns of slew at the slow corner.
+        # The bar of 150 ps is at the typical corner, where a slew made by a
+        # long wire falls only to about 0.9 of its slow value (0.299 ns slow,
+        # 0.275 typical on one pin of run full_04). A leaf driver below the
+        # largest size is upsized, and otherwise the slow pins of the net get
+        # a buffer at their centre.
+        eco_clock_pin_slew 0.16
 
         # Setup is repaired only where the routed design misses it. Buffer
         # removal merges nets that still carry detailed wires, which stops
