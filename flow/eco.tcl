@@ -202,6 +202,22 @@ proc eco_clock_pin_slew {target} {
     puts "eco: [dict size $nets] leaf nets with clock pins over $target ns, $upsized drivers upsized, $buffered buffers added"
 }
 
+# Antenna rounds. Each costs a detailed route of about ten minutes, so they
+# stop once a round leaves as many nets over their ratio as before it (in
+# run full_05 one net at 200.94 against 200 stayed over it through every
+# round of the routing stage and of the ECO stage).
+proc eco_antennas {limit} {
+    set before [check_antennas]
+    for {set iteration 1} {$before > 0 && $iteration <= $limit} {incr iteration} {
+        repair_antennas
+        eco_route
+        set after [check_antennas]
+        puts "eco: antenna round $iteration, $before nets over their ratio before, $after after"
+        if {$after >= $before} break
+        set before $after
+    }
+}
+
 # One round: repair, place the changed cells, route the changed nets.
 # The first round repairs everything; a later one only what routing upset.
 proc eco_round {round {electrical 0}} {
@@ -299,12 +315,7 @@ proc eco_round {round {electrical 0}} {
     eco_route
 
     if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-        set iteration 0
-        while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-            repair_antennas
-            eco_route
-            incr iteration
-        }
+        eco_antennas $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
     }
     check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
@@ -386,12 +397,7 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 proc eco_trunk_guides {} { source $::env(FLOW_DIR)/trunk_guides.tcl }
 eco_trunk_guides
 eco_route
-set iteration 0
-while {[check_antennas] && $iteration < 3} {
-    repair_antennas
-    eco_route
-    incr iteration
-}
+eco_antennas 3
 set violations [drt::detailed_route_num_drvs]
 puts "eco: trunk reroute of [llength $trunk] nets, $violations detailed route violations"
 if {$violations > 0} {
