@@ -224,7 +224,14 @@ routing, LVS, parasitics, slack, clocks and electrical checks on it
 
 The routing, LVS and parasitics failures are only the pending rows of the
 opens, which no longer fail there: e05 is LVS clean and has no open net.
-DRC was not run on e05.
+DRC ran later on the e05 GDS in a run of its own (``--only drc -j 4``)
+and found no marker; it failed only on the pending row of full_04's
+markers::
+
+    FAIL  drc          3 of 4 items passed, 4640 s
+            fail pending/*: nothing fails under the pending row ussch:drc:*: remove the row
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, ... (the kit's)
+            note: density was not checked
 
 Worst slack was +0.042 ns (setup, slow), +0.122 ns (hold, slow) and
 +0.059 ns (hold, fast). With the trunk whole, the own clock check fails on

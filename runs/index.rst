@@ -80,5 +80,5 @@ router's, area is the placed cell area without macros.
      - 0
      - +0.122 / +0.059
      - 0
-     - 0 (router), routing check clean, DRC not run
+     - 0 (router), routing and DRC clean
      - 0.828
