@@ -30,7 +30,7 @@ KEY      = $(PYTHON) scripts/stage_key.py
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json,os,sys; d=json.load(open(sys.argv[1])); r=os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(r, f) for f in d["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan place cts route eco eco-setup gds views ci ci-place report signoff \
+.PHONY: all synth floorplan place cts route eco gds views ci ci-place report signoff \
         check-floorplan check-trunk test-checks fourstate scan-flush check-clock \
         check-utilization test-own-checks update-views read-views integration-figures clean FORCE
 all: gds
@@ -58,8 +58,7 @@ CTS_INPUTS       = $(STAMPS)/place.key "flow/config.mk@Timing repair" "flow/conf
 ROUTE_INPUTS     = $(STAMPS)/cts.key flow/config.mk@Routing flow/supplies.tcl flow/route_setup.tcl \
                    flow/trunk_guides.tcl
 ECO_INPUTS       = $(STAMPS)/route.key flow/eco.tcl
-ECO_SETUP_INPUTS = $(STAMPS)/eco.key flow/eco_setup.tcl
-FINAL_INPUTS     = $(STAMPS)/eco_setup.key
+FINAL_INPUTS     = $(STAMPS)/eco.key
 VIEWS_INPUTS     = $(STAMPS)/final.key flow/views.tcl constraints/ussch_func.sdc constraints/ussch_shift.sdc \
                    constraints/grade.tcl
 
@@ -77,9 +76,7 @@ $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
 	@$(KEY) $@ $(ROUTE_INPUTS)
 $(STAMPS)/eco.key: $(STAMPS)/route.key FORCE
 	@$(KEY) $@ $(ECO_INPUTS)
-$(STAMPS)/eco_setup.key: $(STAMPS)/eco.key FORCE
-	@$(KEY) $@ $(ECO_SETUP_INPUTS)
-$(STAMPS)/final.key: $(STAMPS)/eco_setup.key FORCE
+$(STAMPS)/final.key: $(STAMPS)/eco.key FORCE
 	@$(KEY) $@ $(FINAL_INPUTS)
 $(STAMPS)/views.key: $(STAMPS)/final.key FORCE
 	@$(KEY) $@ $(VIEWS_INPUTS)
@@ -94,7 +91,6 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
-eco-setup: $(STAMPS)/eco_setup.done
 gds:       $(STAMPS)/final.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
@@ -126,18 +122,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	grep -q "eco: done" $(LOGS)/5_4_eco.log
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb
-	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
 	touch $@
 
-# Setup repair by sizing alone on the ECO stage's output, which it reads as
-# 5_4_eco.odb, writing 5_route.odb in its place.
-$(STAMPS)/eco_setup.done: $(STAMPS)/eco_setup.key $(STAMPS)/eco.done
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_5_eco_setup run
-	grep -q "eco_setup: done" $(LOGS)/5_5_eco_setup.log
-	touch $@
-
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco_setup.done
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
 	$(ORFS) do-finish do-gds
 	touch $@
 
