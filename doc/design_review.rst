@@ -15,7 +15,7 @@ table below keeps each finding with its failing case, its severity, the
 fix taken into the specification, and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``tb/README.rst``).
 Findings 14 to 19 come from a second review of the plan after the first
-layout, and finding 20 from the closure runs. Each was given a test, run first on the design as it then stood,
+layout, and findings 20 and 21 from the closure runs. Each was given a test, run first on the design as it then stood,
 before any fix: the bench on commit 699ef94, and for findings 17 and 18 the
 full_01 database of commit b088aea, whose reset and timestamp logic is the
 same.
@@ -226,6 +226,21 @@ same.
        the SRAM clock pins join the register tree at the input of the
        leaf that clocks those registers (datasheet, section 9).
      - run full_04 (tree trials)
+   * - 21
+     - The plan's clock tree puts a branch buffer every 120 um or so on a
+       core of 2,264.64 x 1,413.72 um. With the H-tree levels broken up
+       that way and the delay buffers that balance the gated branches,
+       the latest register sat 17 ``buf_16`` stages of about 0.12 ns each
+       below the port, 2.883 ns at the slow corner against the limit of
+       2.7 ns. The same tree hung single registers on branch nets up to
+       600 um from their buffer, and one such clock pin had 270 ps of slew
+       at the typical corner against 150.
+     - serious
+     - A branch buffer every 300 um, which the Metal4 and Metal5 trunk
+       carries with little wire delay, and a buffer of its own for each
+       register more than 60 um from a branch buffer that also drives
+       the tree (datasheet, section 9).
+     - run full_05, ``make check-clock``
 
 2 Checked and sound
 ===================

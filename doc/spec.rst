@@ -529,7 +529,12 @@ from pin access, at twice the minimum width and spacing. There is one level
 of clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper, test
 enable on ``scan_en``), each placed at the centroid of its registers.
 Gates and leaf drivers drive only leaf buffers, and each leaf buffer drives
-at most eight clock pins. The budget is about 1.3 ns for the trunk, 0.3 ns
+at most eight clock pins. The trunk has a branch buffer at most every
+300 um, since each ``buf_16`` stage costs about 0.12 ns at the slow corner
+and the Metal4 and Metal5 wire between them little. A register that the
+tree builder hangs on a branch net more than 60 um from its buffer gets a
+buffer of its own beside it, so that no register clock pin is driven over
+a long branch wire. The budget is about 1.3 ns for the trunk, 0.3 ns
 for the gate and 0.8 ns for the two-level leaf tree, 2.4 ns in all or
 2.54 ns with the aging derate, against the limit of 2.7 ns. Skew is held
 to 0.6 ns over all register and macro clock pins. An SRAM's clock-to-output
