@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # clock_leaf_delayed.tcl    One leaf clock buffer made a delay cell
 # ---------------------------------------------------------------
-# expect: driven by sg13g2_dlygate4sd3_1
+# expect: FAIL, skew
 
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
