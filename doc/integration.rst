@@ -107,19 +107,19 @@ each edge, as ``make read-views`` prints them from the abstract.
    * - Pins
      - Span (um from the die's south-west corner)
    * - south, ``req_*``
-     - ``<figure: x from and to, release database>``
+     - 743.52 to 805.92
    * - south, ``ts_value``, ``clk_ts``, resets, ``scan_*``
-     - ``<figure: x from and to, release database>``
+     - 985.44 to 1,227.36
    * - south, ``grant_*``
-     - ``<figure: x from and to, release database>``
+     - 1,228.32 to 1,469.28
    * - south, ``clk_core``
-     - ``<figure: x, release database>``
+     - 1,348.32
    * - north, ``cfg_*``
-     - ``<figure: x from and to, release database>``
+     - 1,130.40 to 1,196.64
    * - north, ``map_*``
-     - ``<figure: x from and to, release database>``
+     - 1,503.84 to 1,568.16
    * - west and east, ``thru_*``
-     - ``<figure: y from and to, release database>``
+     - west 287.70 to 485.10, east 286.86 to 485.10
 
 3 Clocks
 ========
@@ -147,8 +147,10 @@ uncertainty is the block's own and is not part of the models.
 Every port budget counts from the mean arrival of the clock at the
 block's registers, so the chip balances the flip-flops that talk to ussch
 against that arrival, not against the clock pin. The models carry the
-insertion delay of each tree as clock-tree-path arcs. The figures are
-listed below.
+insertion delay of each tree as clock-tree-path arcs. The figures below
+are the late arrivals with the grade's derates, each corner in its own
+session, from ``make integration-figures`` on the final database of run
+full_05.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +160,11 @@ listed below.
      - ``clk_core``
      - ``clk_ts``
    * - Mean register arrival, slow
-     - ``<figure: ns, release database>``
-     - ``<figure: ns, release database>``
+     - 1.951 ns
+     - 0.388 ns
    * - Mean register arrival, fast
-     - ``<figure: ns, release database>``
-     - ``<figure: ns, release database>``
+     - 0.896 ns
+     - 0.186 ns
 
 ``clk_ts`` needs no balancing against ``clk_core`` in functional mode. The
 timestamp crosses inside the block through its own synchronizers.
@@ -316,7 +318,7 @@ The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 stripes,
 5 um wide at a pitch of 50 um for each net, running north to south over
 the height of the core. The stripes of the two nets alternate 25 um apart,
 the westernmost ``VSS`` stripe centred at
-``<figure: x in um from the die's west edge, release database>`` and the
+27.38 um and the
 westernmost ``VDD`` stripe 25 um east of it. The SRAMs are fed through
 Metal5 straps below TopMetal1. TopMetal2 carries nothing of the block.
 
@@ -424,7 +426,11 @@ database with its SPEF in a second session. The script checks the LEF
 Metal1 to Metal5 only), prints the port figures of both sessions, and fails
 if a figure is missing on either side or the two differ by more than
 10 ps. The early clock-to-output is printed and not judged. The results
-are listed below.
+below come from ``make read-views`` at each corner on run full_05. The
+models' early clock-to-output lies 0.05 to 0.53 ns above the block's, so
+a chip-level hold check on a path from a ussch output reads optimistic
+by up to that much; such paths need their hold checked against the
+block's own figures or with that margin.
 
 .. list-table::
    :header-rows: 1
@@ -435,17 +441,17 @@ are listed below.
      - Clock-to-output, largest difference
      - Early clock-to-output, model minus block
    * - slow
-     - ``<figure: ns, release database>``
-     - ``<figure: ns, release database>``
-     - ``<figure: ns, release database>``
+     - 0.000
+     - 0.001
+     - +0.160 to +0.528
    * - typical
-     - ``<figure: ns, release database>``
-     - ``<figure: ns, release database>``
-     - ``<figure: ns, release database>``
+     - 0.000
+     - 0.001
+     - +0.067 to +0.243
    * - fast
-     - ``<figure: ns, release database>``
-     - ``<figure: ns, release database>``
-     - ``<figure: ns, release database>``
+     - 0.000
+     - 0.001
+     - +0.046 to +0.179
 
 11 Scan
 =======
@@ -484,16 +490,19 @@ The chains are listed below.
      - Length
    * - 0 to 6
      - ``clk_core`` registers
-     - ``<figure: registers per chain, release database>``
+     - 736
    * - 7
      - ``clk_core`` registers, then the ``clk_ts`` registers
-     - ``<figure: registers, release database>``
+     - 735 (36 of them ``clk_ts``)
 
 Chain 7 changes clock once, from the ``clk_core`` tree to the ``clk_ts``
 tree, with no lock-up latch. This holds only while both clock ports are
 driven from the one tester clock with their arrivals at the block's pins
-within ``<figure: largest allowed difference in ns between the clk_core
-and clk_ts pin arrivals in shift, release database>`` of each other. While
+within 1.159 ns of each other, the hold slack of the chain's clock step
+at the fast corner with both pins driven at the same time (2.416 ns at the
+slow corner; ``make integration-figures``, run full_05). The ``clk_ts``
+pin may lag the ``clk_core`` pin by that much, and may lead it by far
+more, since the step's setup slack in shift is 36.650 ns. While
 shifting, the resets are held inactive.
 
 12 SRAM models behind the figures
