@@ -164,3 +164,36 @@ follows them, and the sizing stage's own route moves the trunk again. What
 would close it is an incremental route that leaves the trunk nets' wires
 alone; the flow has none, since every detailed route it runs also moves
 trunk wires near the nets it routes. No router setting was tried for this.
+
+6 Sign-off
+==========
+
+``make signoff`` ran the own checks and then the sign-off tool with
+``--record -j 8`` on the final database; ``signoff run --release -j 5`` ran
+beside it on the same database (``runs/release_1.0.rst`` has its lines).
+The recording run reported (notes left out)::
+
+    FAIL  antenna      0 of 1 items passed, 131 s
+    PASS  electrical   19 of 19 items passed, 236 s
+    OPEN  slack        35 of 36 items passed, 242 s
+    PASS  clocks       16 of 16 items passed, 618 s
+    PASS  power        4 of 4 items passed, 959 s
+    PASS  routing      6 of 6 items passed, 1212 s
+    PASS  ir           2 of 2 items passed, 1695 s
+    PASS  lvs          14 of 14 items passed, 2056 s
+
+Sign-off's figures on this database: setup -0.0997 ns at the slow corner
+(2 of 12,172 endpoints), +1.896 ns typical, +2.615 ns fast; hold +0.168,
++0.126 and +0.050 ns at slow, typical and fast; clock-pin slew 50 ps at
+worst; power 72.11 mW on the workload (76.69 mW in full_04); IR drop
+0.072% on VDD and 0.068% on VSS; 49,090 placed cells, utilization 52.83%.
+The clock-pin slew miss of full_04 (270 ps) is gone, as are the opens and
+DRC markers. The antenna net is the one that the routing stage's rounds
+left (section 3); sign-off reads its ratio as 200.81.
+
+The own checks are in the release record: the clock check passes
+(insertion 2.183 ns, skew 0.491 ns; 2.883 ns and 0.503 ns on trial e05 of
+full_04), utilization, scan flush and the four-state run pass, and the
+trunk check finds 508 segments on Metal2 and Metal3 beyond pin access
+(658 on e05, of which 173 were on nets without the trunk rule; none is
+now under twice the minimum width).

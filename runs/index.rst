@@ -82,3 +82,11 @@ router's, area is the placed cell area without macros.
      - 0
      - 0 (router), routing and DRC clean
      - 0.828
+   * - `full_05 <full_05.rst>`_
+     - GDS, ECO stage with trunk reroute, full sign-off; release 1.0
+     - -0.100
+     - -0.199
+     - +0.168 / +0.050
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 0.811
