@@ -338,10 +338,10 @@ to the block alone, and the chip's drop down to TopMetal2 adds to it.
      - ``VDD``
      - ``VSS``
    * - Static IR drop, typical corner workload
-     - ``<figure: % and mV, release database>``
-     - ``<figure: % and mV, release database>``
+     - 0.072% (0.868 mV), run full_05
+     - 0.068% (0.814 mV), run full_05
    * - Power, typical corner workload
-     - ``<figure: mW, release database>``
+     - 72.11 mW, run full_05
      -
 
 9 Keep-outs
