@@ -171,7 +171,7 @@ trunk wires near the nets it routes. No router setting was tried for this.
 ``make signoff`` ran the own checks and then the sign-off tool with
 ``--record -j 8`` on the final database; ``signoff run --release -j 5`` ran
 beside it on the same database (``runs/release_1.0.rst`` has its lines).
-The recording run reported (notes left out)::
+The recording run reported (notes left out; the other 22 checks passed)::
 
     FAIL  antenna      0 of 1 items passed, 131 s
     PASS  electrical   19 of 19 items passed, 236 s
@@ -181,6 +181,9 @@ The recording run reported (notes left out)::
     PASS  routing      6 of 6 items passed, 1212 s
     PASS  ir           2 of 2 items passed, 1695 s
     PASS  lvs          14 of 14 items passed, 2056 s
+    PASS  drc          3 of 3 items passed, 4860 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL ussch (not signed off): 28 passed; failed: antenna; open: slack; not applicable: frozen, levels, faults, record
 
 Sign-off's figures on this database: setup -0.0997 ns at the slow corner
 (2 of 12,172 endpoints), +1.896 ns typical, +2.615 ns fast; hold +0.168,
