@@ -30,7 +30,7 @@ KEY      = $(PYTHON) scripts/stage_key.py
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json,os,sys; d=json.load(open(sys.argv[1])); r=os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(r, f) for f in d["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan place cts route eco gds views ci ci-place report signoff \
+.PHONY: all synth floorplan place cts route eco patch gds views ci ci-place report signoff \
         check-floorplan check-trunk test-checks fourstate scan-flush check-clock \
         check-utilization test-own-checks update-views read-views integration-figures clean FORCE
 all: gds
@@ -58,7 +58,8 @@ CTS_INPUTS       = $(STAMPS)/place.key "flow/config.mk@Timing repair" "flow/conf
 ROUTE_INPUTS     = $(STAMPS)/cts.key flow/config.mk@Routing flow/supplies.tcl flow/route_setup.tcl \
                    flow/trunk_guides.tcl
 ECO_INPUTS       = $(STAMPS)/route.key flow/eco.tcl
-FINAL_INPUTS     = $(STAMPS)/eco.key
+PATCH_INPUTS     = $(STAMPS)/eco.key flow/patch.tcl
+FINAL_INPUTS     = $(STAMPS)/patch.key
 VIEWS_INPUTS     = $(STAMPS)/final.key flow/views.tcl constraints/ussch_func.sdc constraints/ussch_shift.sdc \
                    constraints/grade.tcl
 
@@ -76,7 +77,9 @@ $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
 	@$(KEY) $@ $(ROUTE_INPUTS)
 $(STAMPS)/eco.key: $(STAMPS)/route.key FORCE
 	@$(KEY) $@ $(ECO_INPUTS)
-$(STAMPS)/final.key: $(STAMPS)/eco.key FORCE
+$(STAMPS)/patch.key: $(STAMPS)/eco.key FORCE
+	@$(KEY) $@ $(PATCH_INPUTS)
+$(STAMPS)/final.key: $(STAMPS)/patch.key FORCE
 	@$(KEY) $@ $(FINAL_INPUTS)
 $(STAMPS)/views.key: $(STAMPS)/final.key FORCE
 	@$(KEY) $@ $(VIEWS_INPUTS)
@@ -91,6 +94,7 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
+patch:     $(STAMPS)/patch.done
 gds:       $(STAMPS)/final.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
@@ -118,13 +122,25 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	touch $@
 
 # Slew, capacitance and hold repair on the extracted routed block. It reads
-# the router's 5_3_fillcell.odb and writes 5_route.odb in its place.
+# the router's 5_3_fillcell.odb and writes 5_route.odb in its place, which
+# is kept as 5_4_eco.odb for the patch stage.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	grep -q "eco: done" $(LOGS)/5_4_eco.log
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/eco.done
+# Setup sizing and antenna diodes with every other wire held. It reads
+# 5_4_eco.odb and writes 5_route.odb, which the final stage reads.
+$(STAMPS)/patch.done: $(STAMPS)/patch.key $(STAMPS)/eco.done
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/patch.tcl PATCH_STEP=edit RUN_LOG_NAME_STEM=5_5_patch_edit run
+	grep -q "patch: edit step done" $(LOGS)/5_5_patch_edit.log
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/patch.tcl PATCH_STEP=route RUN_LOG_NAME_STEM=5_5_patch run
+	grep -q "patch: route step done" $(LOGS)/5_5_patch.log
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/patch.done
 	$(ORFS) do-finish do-gds
 	touch $@
 

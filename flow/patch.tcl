@@ -1,0 +1,438 @@
+# ---------------------------------------------------------------
+# patch.tcl    Setup sizing and antenna diodes on the routed block,
+#              with every other wire held
+# ---------------------------------------------------------------
+
+# The ECO stage ends with the trunk reroute, which moves clock arrivals after
+# its timing repair: in run full_05 setup at the slow corner went from
+# +0.084 ns before that stage to -0.100 ns after it, on two packer endpoints,
+# and one net stayed over its antenna ratio (200.81 against 200 on Metal2)
+# through every repair round. A sizing stage that routed only the nets of its
+# two resized cells met setup, but the detailed router reran its passes over
+# the whole block, moved trunk wires and broke hold (-0.114 ns).
+#
+# This stage sizes cells up on the paths that miss setup and puts an antenna
+# diode beside each gate pin that is over its ratio. The router then sees
+# every other net as special wiring: a copy of its wires as special shapes,
+# which it neither rips up nor reroutes. Those nets keep their own wires,
+# and once the changed nets are routed the copies are deleted and the nets
+# are signal nets again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/setup.tcl
+set patch_start [clock seconds]
+
+# ---------------------------------------------------------------
+# Extraction and figures
+# ---------------------------------------------------------------
+
+# As in eco.tcl: slow and fast capacitance 12% above and below the nominal
+# extraction, and each net extracted from a copy of its wire.
+set ::patch_rc_scale {slow 1.12 fast 0.88}
+proc patch_extract {stem} {
+    estimate_parasitics -placement
+    set block [ord::get_db_block]
+    set originals {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $wire detach
+        [odb::dbWire_create $net] append $wire
+        lappend originals $net $wire
+    }
+    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+    foreach {corner scale} $::patch_rc_scale {
+        adjust_rc -cc_factor $scale -gndc_factor $scale
+        set spef $::env(OBJECTS_DIR)/${stem}_$corner.spef
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
+    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
+    foreach {net wire} $originals {
+        odb::dbWire_destroy [$net getWire]
+        $wire attach $net
+    }
+    $block destroyParasitics [$block getNets]
+}
+
+# Worst slack of each check and corner; returns a dict {slow,setup ns ...}
+proc patch_report {when} {
+    set figures {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {side label} {max setup min hold} {
+            set wns [expr {1e9 * [sta::worst_slack_scene $scene $side]}]
+            set tns [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+            puts [format "patch %-6s %-4s %-5s WNS %7.3f ns  TNS %8.3f ns" $when $corner $label $wns $tns]
+            dict set figures $corner,$label $wns
+        }
+    }
+    return $figures
+}
+
+proc patch_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Pins of every signal net, with each pin's cell, site and orientation
+proc patch_net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+# Gate pins over their antenna ratio, as {net pin} pairs, read from the
+# checker's report. A line that is not understood stops the stage.
+proc patch_antenna_pins {file} {
+    check_antennas -report_file $file
+    set pairs {}
+    set net ""
+    set pin ""
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net:\s+(\S+)$} $line -> name]} {
+            set net $name
+        } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)$} $line -> name -]} {
+            set pin $name
+        } elseif {[regexp {\(VIOLATED\)\s*$} $line]} {
+            if {$net eq "" || $pin eq ""} {
+                close $channel
+                error "patch.tcl: violation without a net or pin in $file: $line"
+            }
+            lappend pairs [list $net $pin]
+        } elseif {![regexp {^\s*$|^\s+Layer:\s+\S+$|^\s+(Partial|Cumulative) area ratio:\s+\S+$|^\s+Required ratio:\s+\S+ \((Gate|Side|Cumulative|Cumulative side) area\)\s*$} $line]} {
+            close $channel
+            error "patch.tcl: unread line in $file: $line"
+        }
+    }
+    close $channel
+    return [lsort -unique $pairs]
+}
+
+# ---------------------------------------------------------------
+# Held wires
+# ---------------------------------------------------------------
+
+# Every routed signal net outside the given list becomes special while the
+# router runs:
+# - its wires are copied as special shapes of type COREWIRE, which the
+#   router takes as they are (a special shape of type NONE it extends by
+#   half a width at both ends);
+# - its own wire is detached, because the router's write-back destroys the
+#   stored wire of every net that it does not route, unless it is FIXED;
+# - its global-route guides are deleted, since the router reads the guides
+#   of special nets as those of unrouted signal nets (DRT-0218); no later
+#   stage routes again.
+# Returns the held nets, each with its wire.
+proc patch_hold {route} {
+    set block [ord::get_db_block]
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set held {}
+    set rects 0
+    set vias 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $route [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set point [$path_shape cget -point]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] COREWIRE
+                    incr vias
+                } else {
+                    set box [$shape getBox]
+                    odb::dbSBox_create $swire [$shape getTechLayer] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax] COREWIRE
+                    incr rects
+                }
+            }
+        }
+        $wire detach
+        $net clearGuides
+        $net setSpecial
+        lappend held $net $wire
+    }
+    puts "patch: [expr {[llength $held] / 2}] nets held, $rects wire shapes and $vias vias copied"
+    return $held
+}
+
+proc patch_release {held} {
+    foreach {net wire} $held {
+        $net destroySWires
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            error "patch.tcl: held net [$net getName] was given a wire"
+        }
+        $wire attach $net
+    }
+    puts "patch: [expr {[llength $held] / 2}] nets released"
+}
+
+# Every shape of each routed net's wire (layer and box, or via and point),
+# to show that the held nets came back unchanged
+proc patch_wire_digest {} {
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set digest {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set shapes {}
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set point [$path_shape cget -point]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    lappend shapes [list [$via getName] [$point getX] [$point getY]]
+                } else {
+                    set box [$shape getBox]
+                    lappend shapes [list [[$shape getTechLayer] getName] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        dict set digest [$net getName] $shapes
+    }
+    return $digest
+}
+
+# ---------------------------------------------------------------
+# Steps
+# ---------------------------------------------------------------
+
+# The stage runs in two sessions. The router keeps the design that it read
+# for the pin access search, so held nets made special after that search in
+# the same session are still routed as signal nets. The first session edits,
+# finds the global routes and the access points and writes
+# 5_5_patch_edit.odb with the list of nets to route; the second holds the
+# other nets and routes.
+set step $::env(PATCH_STEP)
+set edit_db   $::env(RESULTS_DIR)/5_5_patch_edit.odb
+set nets_file $::env(RESULTS_DIR)/5_5_patch_nets.txt
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+if {$step eq "edit"} {
+    log_cmd read_db $::env(RESULTS_DIR)/5_4_eco.odb
+} elseif {$step eq "route"} {
+    log_cmd read_db $edit_db
+} else {
+    error "patch.tcl: no step '$step'"
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+define_process_corner -ext_model_index 0 X
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+if {$step eq "edit"} {
+    # Fillers are taken out ahead of extraction: removed after it, they
+    # leave the estimator's parasitics invalid and repair stops (EST-0104).
+    # The route step places them again.
+    remove_fillers
+    patch_extract patch_before
+    read_sdc $::env(FLOW_SDC)
+    set before [patch_report before]
+    set antenna_pins [patch_antenna_pins $::env(REPORTS_DIR)/patch_antennas_before.log]
+    puts "patch: [llength $antenna_pins] gate pins over their antenna ratio: $antenna_pins"
+
+    set pins_before [patch_net_pins]
+    set masters_before [patch_masters]
+    log_cmd global_route -start_incremental
+
+    # -----------------------------------------------------------
+    # Sizing
+    # -----------------------------------------------------------
+
+    # Cells are only sized up, with 0.05 ns of margin; nothing is added or
+    # removed, so the netlist keeps its nets.
+    if {[dict get $before slow,setup] < 0} {
+        log_cmd repair_timing -setup -sequence sizeup -setup_margin 0.05 -skip_last_gasp -verbose
+    }
+
+    # -----------------------------------------------------------
+    # Antenna diodes
+    # -----------------------------------------------------------
+
+    # One diode beside the cell of each gate pin over its ratio, on the
+    # pin's net; the router joins it to the net beside that pin.
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes {}
+    foreach pair $antenna_pins {
+        lassign $pair net_name pin_name
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "patch.tcl: no pin $pin_name"
+        }
+        set net [$iterm getNet]
+        set inst [$iterm getInst]
+        set name "patch_diode_[llength $diodes]"
+        set diode [odb::dbInst_create $block $diode_master $name]
+        set box [$inst getBBox]
+        $diode setOrient [$inst getOrient]
+        $diode setLocation [$box xMax] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend diodes $name
+        puts "patch: diode $name on [$net getName] beside $pin_name"
+    }
+
+    set resized {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} {
+            if {[lsearch -exact $diodes $name] < 0} {
+                error "patch.tcl: $name was added, but this stage only sizes and adds diodes"
+            }
+        } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            lappend resized $name
+        }
+    }
+    if {[dict size $masters_before] + [llength $diodes] != [llength [$block getInsts]]} {
+        error "patch.tcl: cells were removed, but this stage only sizes and adds diodes"
+    }
+    puts "patch: [llength $resized] cells resized: [join $resized { }]"
+
+    # Only the resized cells and the diodes move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lsearch -exact $resized $name] >= 0 || [lsearch -exact $diodes $name] >= 0} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    log_cmd detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # -----------------------------------------------------------
+    # Global routes and access points of the changed nets
+    # -----------------------------------------------------------
+
+    set route {}
+    dict for {name list} [patch_net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend route $name
+    }
+    puts "patch: [llength $route] nets to route: [join $route { }]"
+    log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_patch.rpt
+
+    # Access points of every pin, the new and resized cells' among them,
+    # are found while every net is a signal net and stored; the route step
+    # reads them. Found with the held nets special, pins of those nets get
+    # no stored access point and the router stops (DRT-0300).
+    if {[llength $route] > 0} {
+        log_cmd pin_access
+    }
+
+    set stream [open $nets_file w]
+    puts $stream [join $route \n]
+    close $stream
+    write_db $edit_db
+    utl::report "patch: edit step done in [expr {[clock seconds] - $patch_start}] s"
+    exit
+}
+
+# ---------------------------------------------------------------
+# Route of the changed nets
+# ---------------------------------------------------------------
+
+set stream [open $nets_file]
+set route {}
+foreach name [split [string trim [read $stream]] \n] {
+    if {$name eq ""} continue
+    if {[$block findNet $name] eq "NULL"} {
+        error "patch.tcl: no net $name to route"
+    }
+    dict set route $name 1
+}
+close $stream
+puts "patch: [dict size $route] nets to route"
+
+if {[dict size $route] > 0} {
+    set wires_before [patch_wire_digest]
+    set held [patch_hold $route]
+    log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_patch_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    patch_release $held
+    puts "patch: $violations detailed route violations"
+    if {$violations > 0} {
+        error "patch.tcl: $violations detailed route violations, see 5_patch_drc.rpt"
+    }
+    if {![design_is_routed]} {
+        error "patch.tcl: unrouted nets left"
+    }
+
+    # Every held net must come back with the wire that it had
+    set moved 0
+    dict for {name figures} [patch_wire_digest] {
+        if {[dict exists $route $name]} continue
+        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $figures} {
+            incr moved
+            if {$moved <= 20} {
+                puts "patch: held net $name changed"
+            }
+        }
+    }
+    if {$moved > 0} {
+        error "patch.tcl: $moved held nets changed their wires"
+    }
+    puts "patch: every held net kept its wire"
+}
+
+set left [patch_antenna_pins $::env(REPORTS_DIR)/patch_antennas_after.log]
+puts "patch: [llength $left] gate pins over their antenna ratio after the patch: $left"
+
+patch_extract patch_after
+read_sdc $::env(FLOW_SDC)
+patch_report after
+
+# ---------------------------------------------------------------
+# Fill and results
+# ---------------------------------------------------------------
+
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+utl::report "patch: route step done in [expr {[clock seconds] - $patch_start}] s"
