@@ -138,6 +138,9 @@ $(STAMPS)/patch.done: $(STAMPS)/patch.key $(STAMPS)/eco.done
 	grep -q "patch: edit step done" $(LOGS)/5_5_patch_edit.log
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/patch.tcl PATCH_STEP=route RUN_LOG_NAME_STEM=5_5_patch run
 	grep -q "patch: route step done" $(LOGS)/5_5_patch.log
+	HELD_BEFORE=$(RESULTS)/5_5_patch_edit.odb HELD_AFTER=$(RESULTS)/5_route.odb \
+	    HELD_NETS=$(RESULTS)/5_5_patch_nets.txt $(OPENROAD) scripts/check_held.tcl \
+	    | tee $(LOGS)/5_5_patch_held.log
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/patch.done
@@ -262,7 +265,7 @@ check-utilization: $(ODB)
 	    --out $(OWN)/placed/$(VARIANT)/$(basename $(notdir $(ODB)))
 
 # Each check must fail on every bad input of its kind in tests/cases
-OWN_CASES ?= fourstate,scan,clock,trunk,final
+OWN_CASES ?= fourstate,scan,clock,trunk,held,final
 test-own-checks: $(ODB) $(ROUTED_ODB)
 	$(PYTHON) scripts/test_own_checks.py --odb $(ODB) --routed-odb $(ROUTED_ODB) \
 	    $(if $(SPEF),--clock-spef $(SPEF)) --stitch-log $(STITCH_LOG) --only $(OWN_CASES) \

@@ -16,7 +16,8 @@
 # every other net as special wiring: a copy of its wires as special shapes,
 # which it neither rips up nor reroutes. Those nets keep their own wires,
 # and once the changed nets are routed the copies are deleted and the nets
-# are signal nets again.
+# are signal nets again. scripts/check_held.tcl shows, shape by shape, that
+# every held net kept its wire.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/setup.tcl
@@ -191,41 +192,6 @@ proc patch_release {held} {
     puts "patch: [expr {[llength $held] / 2}] nets released"
 }
 
-# Every shape of each routed net's wire (layer and box, or via and point),
-# to show that the held nets came back unchanged
-proc patch_wire_digest {} {
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set digest {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set shapes {}
-        $iterator begin $wire
-        while {[$iterator getNextPath $path]} {
-            while {[$iterator getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set point [$path_shape cget -point]
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    lappend shapes [list [$via getName] [$point getX] [$point getY]]
-                } else {
-                    set box [$shape getBox]
-                    lappend shapes [list [[$shape getTechLayer] getName] \
-                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-        dict set digest [$net getName] $shapes
-    }
-    return $digest
-}
-
 # ---------------------------------------------------------------
 # Steps
 # ---------------------------------------------------------------
@@ -387,7 +353,6 @@ close $stream
 puts "patch: [dict size $route] nets to route"
 
 if {[dict size $route] > 0} {
-    set wires_before [patch_wire_digest]
     set held [patch_hold $route]
     log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_patch_drc.rpt \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
@@ -401,21 +366,8 @@ if {[dict size $route] > 0} {
         error "patch.tcl: unrouted nets left"
     }
 
-    # Every held net must come back with the wire that it had
-    set moved 0
-    dict for {name figures} [patch_wire_digest] {
-        if {[dict exists $route $name]} continue
-        if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $figures} {
-            incr moved
-            if {$moved <= 20} {
-                puts "patch: held net $name changed"
-            }
-        }
-    }
-    if {$moved > 0} {
-        error "patch.tcl: $moved held nets changed their wires"
-    }
-    puts "patch: every held net kept its wire"
+    # scripts/check_held.tcl then compares every held net's wire between
+    # 5_5_patch_edit.odb and 5_route.odb (make patch).
 }
 
 set left [patch_antenna_pins $::env(REPORTS_DIR)/patch_antennas_after.log]

@@ -8,7 +8,9 @@ pass only when every one fails with the line that its case expects.
 fourstate_*.patch are applied to a copy of the RTL for fourstate.py. The
 Tcl cases damage a copy of a database: scan_*.tcl for scan_flush.py,
 clock_*.tcl for check_clock.py, trunk_*.tcl (on the routed database) for
-check_trunk.py and final_*.tcl for check_placed.py --utilization.
+check_trunk.py, held_*.tcl (on the routed database) for check_held.tcl
+against the undamaged database, and final_*.tcl for check_placed.py
+--utilization.
 """
 
 import argparse
@@ -20,7 +22,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCRIPTS = ROOT / "scripts"
-KINDS = ("fourstate", "scan", "clock", "trunk", "final")
+KINDS = ("fourstate", "scan", "clock", "trunk", "held", "final")
 
 
 def damage(case, odb, out):
@@ -43,7 +45,7 @@ def command_for(case, args, out):
     work = out / case.stem
     if kind == "fourstate":
         return [sys.executable, str(SCRIPTS / "fourstate.py"), "--out", str(work), "--patch", str(case)]
-    source = args.routed_odb if kind == "trunk" else args.odb
+    source = args.routed_odb if kind in ("trunk", "held") else args.odb
     damaged = damage(case, pathlib.Path(source).resolve(), out)
     if damaged is None:
         return None
@@ -55,6 +57,9 @@ def command_for(case, args, out):
         command = [sys.executable, str(SCRIPTS / "check_clock.py"), "--odb", str(damaged), "--out", str(work)]
         spef = pathlib.Path(args.clock_spef or pathlib.Path(source).resolve().with_suffix(".spef"))
         return command + (["--spef", str(spef)] if spef.exists() else [])
+    if kind == "held":
+        return ["env", f"HELD_BEFORE={pathlib.Path(source).resolve()}", f"HELD_AFTER={damaged}", "HELD_NETS=",
+                "openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / "check_held.tcl")]
     if kind == "trunk":
         return [sys.executable, str(SCRIPTS / "check_trunk.py"), "--odb", str(damaged), "--out", str(work / "clock_trunk.tsv")]
     return [sys.executable, str(SCRIPTS / "check_placed.py"), "--odb", str(damaged), "--out", str(work), "--utilization"]
