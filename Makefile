@@ -209,14 +209,28 @@ test-checks: $(STAMPS)/place.done
 
 # Every landing: the flow through global placement with its checks, the
 # checks' damaged cases, the bench with coverage and mutants, the sign-off
-# tool's early checks on the placed database, and the four-state reset run
-CI_ONLY ?= lock,design,bench,coverage,mutants
-ci: ci-place
-	$(PYTHON) scripts/test_checks.py --odb $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/tests/$(VARIANT)
-	signoff run signoff/ussch.toml --only $(CI_ONLY)
-	signoff run signoff/ussch.toml --early $(RESULTS)/3_3_place_gp.odb
-	$(PYTHON) scripts/fourstate.py --out $(OWN)/fourstate/rtl
-	@echo "ci: 6 passed, 0 failed"
+# tool's early checks on the placed database, and the four-state reset run.
+# The bench, coverage and mutant runs need no layout, so they run beside the
+# flow on cores of their own, in a folder of their own.
+CI_ONLY  ?= lock,design,bench,coverage,mutants
+CI_BENCH ?= 6
+CI_DIR   := $(BUILD)/ci
+ci:
+	mkdir -p $(CI_DIR)
+	signoff run signoff/ussch.toml --only $(CI_ONLY) -j $(CI_BENCH) --out $(CI_DIR)/bench \
+	    > $(CI_DIR)/bench.log 2>&1 & bench=$$!; \
+	failed=0; \
+	run() { echo "ci: $$*"; "$$@" || { failed=$$((failed + 1)); echo "ci: FAILED: $$*"; }; }; \
+	run $(MAKE) --no-print-directory ci-place; \
+	run $(PYTHON) scripts/test_checks.py --odb $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/tests/$(VARIANT); \
+	run signoff run signoff/ussch.toml --early $(RESULTS)/3_3_place_gp.odb; \
+	run $(PYTHON) scripts/fourstate.py --out $(OWN)/fourstate/rtl; \
+	echo "ci: signoff run signoff/ussch.toml --only $(CI_ONLY) -j $(CI_BENCH)"; \
+	wait $$bench && bench_status=0 || bench_status=1; \
+	cat $(CI_DIR)/bench.log; \
+	if [ $$bench_status != 0 ]; then failed=$$((failed + 1)); echo "ci: FAILED: signoff run --only $(CI_ONLY)"; fi; \
+	echo "ci: $$((5 - failed)) passed, $$failed failed"; \
+	[ $$failed = 0 ]
 
 # The full run from a clean checkout: every stage and the views, then the
 # project's own checks and the sign-off tool. Every check runs even when
