@@ -15,10 +15,11 @@ table below keeps each finding with its failing case, its severity, the
 fix taken into the specification, and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``tb/README.rst``).
 Findings 14 to 19 come from a second review of the plan after the first
-layout, and findings 20 and 21 from the closure runs. Each was given a test, run first on the design as it then stood,
-before any fix: the bench on commit 699ef94, and for findings 17 and 18 the
-full_01 database of commit b088aea, whose reset and timestamp logic is the
-same.
+layout, and findings 20 to 22 from the closure runs. Each was given a
+test, run first on the design as it then stood, before any fix: the bench
+on commit 699ef94, for findings 17 and 18 the full_01 database of commit
+b088aea, whose reset and timestamp logic is the same, and for finding 22
+the ECO output of run full_05.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +242,20 @@ same.
        register more than 60 um from a branch buffer that also drives
        the tree (datasheet, section 9).
      - run full_05, ``make check-clock``
+   * - 22
+     - The plan closes the last timing misses after routing by repair and
+       an incremental route. Every detailed route on the routed block
+       reran the router's passes over the whole block and moved clock
+       trunk wires near the nets it routed. In run full_05 the trunk
+       reroute after the ECO stage's repair left setup 0.100 ns short at
+       the slow corner, and a sizing stage with a route of four nets met
+       setup but broke hold by 0.114 ns.
+     - serious
+     - A patch stage after the ECO stage sizes cells and adds antenna
+       diodes, and routes only the changed nets while every other net's
+       wire is held as fixed special wiring; a check compares every held
+       wire, shape by shape, before and after.
+     - run patch_01, ``scripts/check_held.tcl``
 
 2 Checked and sound
 ===================

@@ -150,7 +150,8 @@ against that arrival, not against the clock pin. The models carry the
 insertion delay of each tree as clock-tree-path arcs. The figures below
 are the late arrivals with the grade's derates, each corner in its own
 session, from ``make integration-figures`` on the final database of run
-full_05.
+patch_01 (run full_05 gave the same figures; the patch stage left every
+clock wire as it was).
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +427,8 @@ database with its SPEF in a second session. The script checks the LEF
 Metal1 to Metal5 only), prints the port figures of both sessions, and fails
 if a figure is missing on either side or the two differ by more than
 10 ps. The early clock-to-output is printed and not judged. The results
-below come from ``make read-views`` at each corner on run full_05. The
+below come from ``make read-views`` at each corner on run patch_01 (and
+were the same on run full_05). The
 models' early clock-to-output lies 0.05 to 0.53 ns above the block's, so
 a chip-level hold check on a path from a ussch output reads optimistic
 by up to that much; such paths need their hold checked against the
@@ -500,7 +502,7 @@ tree, with no lock-up latch. This holds only while both clock ports are
 driven from the one tester clock with their arrivals at the block's pins
 within 1.159 ns of each other, the hold slack of the chain's clock step
 at the fast corner with both pins driven at the same time (2.416 ns at the
-slow corner; ``make integration-figures``, run full_05). The ``clk_ts``
+slow corner; ``make integration-figures``, runs full_05 and patch_01). The ``clk_ts``
 pin may lag the ``clk_core`` pin by that much, and may lead it by far
 more, since the step's setup slack in shift is 36.650 ns. While
 shifting, the resets are held inactive.

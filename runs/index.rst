@@ -90,3 +90,11 @@ router's, area is the placed cell area without macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 0.811
+   * - `patch_01 <patch_01.rst>`_
+     - full_05 with the patch stage, GDS, full sign-off: SIGNOFF PASS
+     - +0.166
+     - 0
+     - +0.168 / +0.050
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 0.811
