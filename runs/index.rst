@@ -91,7 +91,8 @@ router's, area is the placed cell area without macros.
      - 0 (router), DRC and LVS clean
      - 0.811
    * - `patch_01 <patch_01.rst>`_
-     - full_05 with the patch stage, GDS, full sign-off: SIGNOFF PASS
+     - full_05 with the patch stage, GDS, full sign-off: SIGNOFF PASS;
+       release 1.1
      - +0.166
      - 0
      - +0.168 / +0.050
