@@ -99,3 +99,14 @@ router's, area is the placed cell area without macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 0.811
+
+2 Pictures
+==========
+
+``runs/pictures`` holds pictures generated from the runs' databases. Each
+``RUN_layout.png`` is drawn from that run's final GDS by
+``scripts/layout_picture.py`` with the platform's layer colours::
+
+    $PYTHON_EXE scripts/layout_picture.py \
+        build/flow/results/ihp-sg13g2/ussch/base/6_final.gds \
+        $FLOW_HOME/platforms/ihp-sg13g2/sg13g2.lyp runs/pictures/RUN_layout.png
