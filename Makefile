@@ -8,7 +8,9 @@ SHELL         := /bin/bash
 
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON      ?= python3
-NUM_CORES   ?= 8
+# Runs repeat exactly only at one thread count, so the count is pinned and
+# is part of every stage's key
+NUM_CORES   ?= 10
 DESIGN_JSON ?= design.json
 
 VARIANT ?= base
@@ -41,7 +43,7 @@ all: gds
 
 # A stage runs again when the hash of its inputs changes, whatever the
 # files' dates. Each key includes the one before it.
-SYNTH_INPUTS     = $(RTL_FILES) flow/flow.sdc \
+SYNTH_INPUTS     = =threads:$(NUM_CORES) $(RTL_FILES) flow/flow.sdc \
                    constraints/ussch_func.sdc constraints/grade.tcl \
                    flow/config.mk@head "flow/config.mk@Libraries and macros" flow/config.mk@Synthesis
 FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/config.mk@Floorplan flow/setup.tcl@Outline \
@@ -213,7 +215,7 @@ test-checks: $(STAMPS)/place.done
 # The bench, coverage and mutant runs need no layout, so they run beside the
 # flow on cores of their own, in a folder of their own.
 CI_ONLY  ?= lock,design,bench,coverage,mutants
-CI_BENCH ?= 6
+CI_BENCH ?= 5
 CI_DIR   := $(BUILD)/ci
 ci:
 	mkdir -p $(CI_DIR)

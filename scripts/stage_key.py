@@ -5,7 +5,8 @@
 """Write a hash of a stage's inputs, and touch the key file only when it changes.
 
 Each argument after the key file is a file, or FILE@SECTION for one ruled
-section of a settings file ('head' is the part before the first section).
+section of a settings file ('head' is the part before the first section),
+or =TEXT for a setting given as text, such as the thread count.
 """
 
 import hashlib
@@ -35,6 +36,8 @@ def sections(text):
 
 
 def content(item):
+    if item.startswith("="):
+        return item[1:]
     path, _, section = item.partition("@")
     text = pathlib.Path(path).read_text()
     if not section:
