@@ -8,8 +8,8 @@ SHELL         := /bin/bash
 
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON      ?= python3
-# Runs repeat exactly only at one thread count, so the count is pinned and
-# is part of every stage's key
+# A run is taken to repeat exactly only at a fixed thread count, so the
+# count is pinned and is part of every stage's key
 NUM_CORES   ?= 10
 DESIGN_JSON ?= design.json
 

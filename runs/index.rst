@@ -99,6 +99,15 @@ router's, area is the placed cell area without macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 0.811
+   * - `full_06 <full_06.rst>`_
+     - ``make signoff`` from a clean checkout: every database the same as
+       patch_01's; SIGNOFF PASS
+     - +0.166
+     - 0
+     - +0.168 / +0.050
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 0.811
 
 2 Pictures
 ==========
