@@ -32,7 +32,7 @@ KEY      = $(PYTHON) scripts/stage_key.py
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json,os,sys; d=json.load(open(sys.argv[1])); r=os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(r, f) for f in d["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan place cts route eco patch gds views ci ci-place report signoff \
+.PHONY: all synth floorplan place cts grt route eco patch gds views ci ci-place report signoff \
         check-floorplan check-trunk test-checks fourstate scan-flush check-clock \
         check-utilization test-own-checks update-views read-views integration-figures clean FORCE
 all: gds
@@ -57,10 +57,10 @@ PLACE_INPUTS     = $(STAMPS)/gplace.key
 CTS_INPUTS       = $(STAMPS)/place.key "flow/config.mk@Timing repair" "flow/config.mk@Clock tree" \
                    "flow/setup.tcl@Clock trunk" \
                    flow/clock.tcl flow/trunk.tcl flow/post_cts.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts.key flow/config.mk@Routing flow/supplies.tcl flow/route_setup.tcl \
-                   flow/trunk_guides.tcl
-ECO_INPUTS       = $(STAMPS)/route.key flow/eco.tcl
-PATCH_INPUTS     = $(STAMPS)/eco.key flow/patch.tcl
+GRT_INPUTS       = $(STAMPS)/cts.key flow/config.mk@Routing flow/supplies.tcl flow/route_setup.tcl
+ROUTE_INPUTS     = $(STAMPS)/grt.key flow/trunk_guides.tcl flow/route.tcl flow/hold.tcl
+ECO_INPUTS       = $(STAMPS)/route.key flow/eco.tcl flow/hold.tcl
+PATCH_INPUTS     = $(STAMPS)/eco.key flow/patch.tcl flow/hold.tcl
 FINAL_INPUTS     = $(STAMPS)/patch.key
 VIEWS_INPUTS     = $(STAMPS)/final.key flow/views.tcl constraints/ussch_func.sdc constraints/ussch_shift.sdc \
                    constraints/grade.tcl
@@ -75,7 +75,9 @@ $(STAMPS)/place.key: $(STAMPS)/gplace.key FORCE
 	@$(KEY) $@ $(PLACE_INPUTS)
 $(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
 	@$(KEY) $@ $(CTS_INPUTS)
-$(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
+$(STAMPS)/grt.key: $(STAMPS)/cts.key FORCE
+	@$(KEY) $@ $(GRT_INPUTS)
+$(STAMPS)/route.key: $(STAMPS)/grt.key FORCE
 	@$(KEY) $@ $(ROUTE_INPUTS)
 $(STAMPS)/eco.key: $(STAMPS)/route.key FORCE
 	@$(KEY) $@ $(ECO_INPUTS)
@@ -94,6 +96,7 @@ synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
+grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
 patch:     $(STAMPS)/patch.done
@@ -119,18 +122,38 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
-	$(ORFS) do-route
+# The clock trunk is routed first and alone, then the signal nets around
+# it (flow/route.tcl); every trunk net must keep its wire through the
+# second step.
+$(STAMPS)/grt.done: $(STAMPS)/grt.key $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route.tcl ROUTE_STEP=access RUN_LOG_NAME_STEM=5_2_access run
+	grep -q "route: access step done" $(LOGS)/5_2_access.log
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route.tcl ROUTE_STEP=trunk RUN_LOG_NAME_STEM=5_2_trunk run
+	grep -q "route: trunk step done" $(LOGS)/5_2_trunk.log
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/route.tcl ROUTE_STEP=signal RUN_LOG_NAME_STEM=5_2_route run
+	grep -q "route: signal step done" $(LOGS)/5_2_route.log
+	HELD_BEFORE=$(RESULTS)/5_2_trunk.odb HELD_AFTER=$(RESULTS)/5_2_route.odb HELD_NETS= \
+	    HELD_ONLY=$(RESULTS)/5_2_trunk_nets.txt $(OPENROAD) scripts/check_held.tcl \
+	    | tee $(LOGS)/5_2_route_held.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Slew, capacitance and hold repair on the extracted routed block. It reads
 # the router's 5_3_fillcell.odb and writes 5_route.odb in its place, which
-# is kept as 5_4_eco.odb for the patch stage.
+# is kept as 5_4_eco.odb for the patch stage. The trunk nets must keep their
+# wires.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	grep -q "eco: done" $(LOGS)/5_4_eco.log
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
+	HELD_BEFORE=$(RESULTS)/5_3_fillcell.odb HELD_AFTER=$(RESULTS)/5_4_eco.odb HELD_NETS= \
+	    HELD_ONLY=$(RESULTS)/5_2_trunk_nets.txt $(OPENROAD) scripts/check_held.tcl \
+	    | tee $(LOGS)/5_4_eco_held.log
 	touch $@
 
 # Setup sizing and antenna diodes with every other wire held. It reads

@@ -117,7 +117,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 # ---------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_setup.tcl
-export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/trunk_guides.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_FILLCELL_TCL     = $(FLOW_DIR)/supplies.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

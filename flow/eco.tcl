@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/trunk.tcl
+source $::env(FLOW_DIR)/hold.tcl
 set eco_start [clock seconds]
 
 # ---------------------------------------------------------------
@@ -135,14 +136,19 @@ proc eco_net_pins {} {
 # on a pin that has lost its access point (DRT-1231) or on a stored wire that
 # it reads back as diagonal (DRT-1010). The wires of the nets that it names
 # are destroyed and the route is run again.
+#
+# The clock trunk is held through every route of the stage, so its wires
+# and the clock arrivals stay as the route stage left them.
 proc eco_route {} {
     set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
+        set held [hold_nets $::eco_trunk]
         utl::teeStringBegin
         set failed [catch {log_cmd detailed_route {*}$arguments} message]
         set log [utl::teeStringEnd]
+        hold_release $held
         if {!$failed} return
         set nets {}
         foreach {- pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $log] {
@@ -174,20 +180,11 @@ proc eco_slow_clock_pins {target} {
     return $nets
 }
 
+# A leaf driver is not resized, since its input pin lies on the held trunk.
 proc eco_clock_pin_slew {target} {
-    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set nets [eco_slow_clock_pins $target]
-    set upsized 0
     set buffered 0
     dict for {net_name pins} $nets {
-        set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-        if {$index >= 0 && $index < [llength $sizes] - 1} {
-            log_cmd replace_cell [get_cells -of_objects $driver] [lindex $sizes [expr {$index + 1}]]
-            incr upsized
-            continue
-        }
         set x 0.0
         set y 0.0
         foreach pin $pins {
@@ -199,7 +196,7 @@ proc eco_clock_pin_slew {target} {
             -buffer_name eco_clock -net_name eco_clock_net
         incr buffered
     }
-    puts "eco: [dict size $nets] leaf nets with clock pins over $target ns, $upsized drivers upsized, $buffered buffers added"
+    puts "eco: [dict size $nets] leaf nets with clock pins over $target ns, $buffered buffers added"
 }
 
 # Antenna rounds. Each costs a detailed route of about ten minutes, so they
@@ -209,7 +206,9 @@ proc eco_clock_pin_slew {target} {
 proc eco_antennas {limit} {
     set before [check_antennas]
     for {set iteration 1} {$before > 0 && $iteration <= $limit} {incr iteration} {
+        set held [hold_nets $::eco_trunk]
         repair_antennas
+        hold_release $held
         eco_route
         set after [check_antennas]
         puts "eco: antenna round $iteration, $before nets over their ratio before, $after after"
@@ -259,9 +258,8 @@ proc eco_round {round {electrical 0}} {
         # Register clock pins are held to 0.16 ns of slew at the slow corner.
         # The bar of 150 ps is at the typical corner, where a slew made by a
         # long wire falls only to about 0.9 of its slow value (0.299 ns slow,
-        # 0.275 typical on one pin of run full_04). A leaf driver below the
-        # largest size is upsized, and otherwise the slow pins of the net get
-        # a buffer at their centre.
+        # 0.275 typical on one pin of run full_04). The slow pins of a net
+        # get a buffer at their centre.
         eco_clock_pin_slew 0.16
 
         # Setup is repaired only where the routed design misses it. Buffer
@@ -354,10 +352,10 @@ eco_report before
 remove_fillers
 source $::env(FASTROUTE_TCL)
 set masters_start [eco_masters]
+set eco_trunk [fp_trunk_nets]
 
-# The detailed router also reroutes untouched neighbours, clock trunk nets
-# among them, and so the clock arrivals move. A second round repairs the
-# hold and slew misses that this leaves.
+# The detailed router also reroutes untouched signal neighbours, so a
+# second round repairs the hold and slew misses that this leaves.
 eco_round 1
 eco_extract eco_round1
 set misses [eco_report round1]
@@ -378,31 +376,6 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $masters_start] + $added - [llength [$block getInsts]]}]
 utl::report "eco: $added cells added, $resized resized, $removed removed"
-
-# ---------------------------------------------------------------
-# Trunk reroute
-# ---------------------------------------------------------------
-
-# The incremental routes above reroute trunk nets on the global router's
-# guides, and in run full_04 they left 110 clock nets open. Every trunk net
-# is routed again, on the trunk guides.
-set trunk [fp_trunk_nets]
-log_cmd global_route -start_incremental
-foreach net $trunk {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_trunk.rpt
-proc eco_trunk_guides {} { source $::env(FLOW_DIR)/trunk_guides.tcl }
-eco_trunk_guides
-eco_route
-eco_antennas 3
-set violations [drt::detailed_route_num_drvs]
-puts "eco: trunk reroute of [llength $trunk] nets, $violations detailed route violations"
-if {$violations > 0} {
-    error "eco.tcl: $violations detailed route violations after the trunk reroute"
-}
 
 # ---------------------------------------------------------------
 # Fill and results

@@ -3,24 +3,22 @@
 #              with every other wire held
 # ---------------------------------------------------------------
 
-# The ECO stage ends with the trunk reroute, which moves clock arrivals after
-# its timing repair: in run full_05 setup at the slow corner went from
-# +0.084 ns before that stage to -0.100 ns after it, on two packer endpoints,
-# and one net stayed over its antenna ratio (200.81 against 200 on Metal2)
-# through every repair round. A sizing stage that routed only the nets of its
-# two resized cells met setup, but the detailed router reran its passes over
-# the whole block, moved trunk wires and broke hold (-0.114 ns).
+# The ECO stage's last route can still leave a setup miss or a net over its
+# antenna ratio: in run full_05 the trunk reroute that then ended the stage
+# took setup at the slow corner from +0.084 ns to -0.100 ns, and one net
+# stayed at 200.81 against 200 on Metal2 through every repair round. A
+# sizing stage that routed only the nets of its two resized cells met setup,
+# but the detailed router reran its passes over the whole block, moved trunk
+# wires and broke hold (-0.114 ns).
 #
 # This stage sizes cells up on the paths that miss setup and puts an antenna
-# diode beside each gate pin that is over its ratio. The router then sees
-# every other net as special wiring: a copy of its wires as special shapes,
-# which it neither rips up nor reroutes. Those nets keep their own wires,
-# and once the changed nets are routed the copies are deleted and the nets
-# are signal nets again. scripts/check_held.tcl shows, shape by shape, that
-# every held net kept its wire.
+# diode beside each gate pin that is over its ratio. Every other net is held
+# as fixed special wiring while the changed nets are routed, and
+# scripts/check_held.tcl shows, shape by shape, that it kept its wire.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/hold.tcl
 set patch_start [clock seconds]
 
 # ---------------------------------------------------------------
@@ -127,69 +125,15 @@ proc patch_antenna_pins {file} {
 # Held wires
 # ---------------------------------------------------------------
 
-# Every routed signal net outside the given list becomes special while the
-# router runs:
-# - its wires are copied as special shapes of type COREWIRE, which the
-#   router takes as they are (a special shape of type NONE it extends by
-#   half a width at both ends);
-# - its own wire is detached, because the router's write-back destroys the
-#   stored wire of every net that it does not route, unless it is FIXED;
-# - its global-route guides are deleted, since the router reads the guides
-#   of special nets as those of unrouted signal nets (DRT-0218); no later
-#   stage routes again.
-# Returns the held nets, each with its wire.
+# Every routed signal net outside the given list is held while the router
+# runs (flow/hold.tcl), and keeps its wire and guides.
 proc patch_hold {route} {
-    set block [ord::get_db_block]
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set held {}
-    set rects 0
-    set vias 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $route [$net getName]]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set swire [odb::dbSWire_create $net ROUTED]
-        $iterator begin $wire
-        while {[$iterator getNextPath $path]} {
-            while {[$iterator getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set point [$path_shape cget -point]
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    odb::dbSBox_create $swire $via [$point getX] [$point getY] COREWIRE
-                    incr vias
-                } else {
-                    set box [$shape getBox]
-                    odb::dbSBox_create $swire [$shape getTechLayer] \
-                        [$box xMin] [$box yMin] [$box xMax] [$box yMax] COREWIRE
-                    incr rects
-                }
-            }
-        }
-        $wire detach
-        $net clearGuides
-        $net setSpecial
-        lappend held $net $wire
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [dict exists $route [$net getName]] || [$net getWire] eq "NULL"} continue
+        lappend nets $net
     }
-    puts "patch: [expr {[llength $held] / 2}] nets held, $rects wire shapes and $vias vias copied"
-    return $held
-}
-
-proc patch_release {held} {
-    foreach {net wire} $held {
-        $net destroySWires
-        $net clearSpecial
-        if {[$net getWire] ne "NULL"} {
-            error "patch.tcl: held net [$net getName] was given a wire"
-        }
-        $wire attach $net
-    }
-    puts "patch: [expr {[llength $held] / 2}] nets released"
+    return [hold_nets $nets]
 }
 
 # ---------------------------------------------------------------
@@ -357,7 +301,7 @@ if {[dict size $route] > 0} {
     log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_patch_drc.rpt \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
     set violations [drt::detailed_route_num_drvs]
-    patch_release $held
+    hold_release $held
     puts "patch: $violations detailed route violations"
     if {$violations > 0} {
         error "patch.tcl: $violations detailed route violations, see 5_patch_drc.rpt"

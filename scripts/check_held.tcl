@@ -9,6 +9,8 @@
 #   HELD_BEFORE  database before the route (5_5_patch_edit.odb)
 #   HELD_AFTER   database after it (5_route.odb)
 #   HELD_NETS    file with one routed net a line; empty for none
+#   HELD_ONLY    file with one net a line; if set, only these nets are held,
+#                and each must have a wire on both sides
 #
 # Prints "check_held: PASS ..." or "check_held: FAIL ..." and exits 1 on a
 # failure.
@@ -76,6 +78,23 @@ if {$::env(HELD_NETS) ne ""} {
     close $stream
 }
 
+set only {}
+if {[info exists ::env(HELD_ONLY)] && $::env(HELD_ONLY) ne ""} {
+    if {![file exists $::env(HELD_ONLY)]} {
+        held_fail "no net list $::env(HELD_ONLY)"
+    }
+    set stream [open $::env(HELD_ONLY)]
+    foreach name [split [read $stream] \n] {
+        if {$name ne ""} {
+            dict set only $name 1
+        }
+    }
+    close $stream
+    if {[dict size $only] == 0} {
+        held_fail "empty net list $::env(HELD_ONLY)"
+    }
+}
+
 set digests {}
 foreach name {HELD_BEFORE HELD_AFTER} {
     set db [odb::dbDatabase_create]
@@ -90,12 +109,14 @@ set changed {}
 set held 0
 dict for {name shapes} $before {
     if {[dict exists $routed $name]} continue
+    if {[dict size $only] > 0 && ![dict exists $only $name]} continue
     incr held
     if {![dict exists $after $name] || [dict get $after $name] ne $shapes} {
         lappend changed $name
     }
 }
 dict for {name shapes} $after {
+    if {[dict size $only] > 0 && ![dict exists $only $name]} continue
     if {![dict exists $before $name] && ![dict exists $routed $name]} {
         lappend changed $name
     }
@@ -103,6 +124,12 @@ dict for {name shapes} $after {
 foreach name [dict keys $routed] {
     if {![dict exists $after $name]} {
         held_fail "routed net $name has no wire after the route"
+    }
+}
+
+foreach name [dict keys $only] {
+    if {![dict exists $before $name] || ![dict exists $after $name]} {
+        held_fail "held net $name has no wire on both sides"
     }
 }
 
