@@ -48,10 +48,11 @@ set trunk [fp_trunk_nets]
 # allows a wire below Metal4 only wholly within its margin of one pin of
 # the wire's own net, and windows that overlap form one open area, in which
 # the router joined nearby pins on Metal2 and Metal3 (a load, its diode and
-# the buffer output beside it). Each group of overlapping windows must lie
-# within the check's margin of one pin of every net that has a pin in it;
-# where it does not, its windows are narrowed step by step, down to the
-# room that a via stack needs at a pin's edge.
+# the buffer output between them). Windows of different nets are therefore
+# parted, and each group of overlapping windows of one net must lie within
+# the check's margin of one of its pins; where it does not, its windows are
+# narrowed step by step, down to the room that a via stack needs at a pin's
+# edge.
 set ::route_pin_least  0.5
 set ::route_pin_margin 2.0
 
@@ -61,6 +62,7 @@ proc route_windows {trunk} {
     set reach_least [expr {int($::route_pin_least * $dbu)}]
     set margin [expr {int($::route_pin_margin * $dbu)}]
     set step [expr {int(0.25 * $dbu)}]
+    set gap [expr {int(0.2 * $dbu)}]
 
     set pins {}
     foreach net $trunk {
@@ -78,13 +80,58 @@ proc route_windows {trunk} {
             lassign $pin - x0 y0 x1 y1
             lappend windows [list [expr {$x0 - $r}] [expr {$y0 - $r}] [expr {$x1 + $r}] [expr {$y1 + $r}]]
         }
-
-        # Groups of overlapping or touching windows
-        set parent [lrepeat $count -1]
         set order [lsort -integer -index 1 [lmap window $windows index [lsearch -all $windows *] {
             list $index [lindex $window 0]
         }]]
         set order [lmap item $order { lindex $item 0 }]
+
+        # Windows of pins of different nets are parted halfway between the
+        # pins, with a strip of obstruction between them
+        set joined 0
+        for {set k 0} {$k < $count} {incr k} {
+            set i [lindex $order $k]
+            for {set m [expr {$k + 1}]} {$m < $count} {incr m} {
+                set j [lindex $order $m]
+                lassign [lindex $windows $i] ax0 ay0 ax1 ay1
+                lassign [lindex $windows $j] bx0 by0 bx1 by1
+                if {$bx0 > $ax1 + $reach_start} break
+                if {$bx0 > $ax1 || $bx1 < $ax0 || $by0 > $ay1 || $by1 < $ay0} continue
+                if {[lindex $pins $i 0] eq [lindex $pins $j 0]} continue
+                lassign [lrange [lindex $pins $i] 1 end] px0 py0 px1 py1
+                lassign [lrange [lindex $pins $j] 1 end] qx0 qy0 qx1 qy1
+                set apart_x [expr {max($qx0 - $px1, $px0 - $qx1)}]
+                set apart_y [expr {max($qy0 - $py1, $py0 - $qy1)}]
+                if {$apart_x <= 0 && $apart_y <= 0} {
+                    incr joined
+                    continue
+                }
+                set half [expr {min($gap, max($apart_x, $apart_y)) / 2}]
+                if {$apart_x >= $apart_y} {
+                    if {$px1 <= $qx0} {
+                        set middle [expr {($px1 + $qx0) / 2}]
+                        lset windows $i 2 [expr {max($px1, min($ax1, $middle - $half))}]
+                        lset windows $j 0 [expr {min($qx0, max($bx0, $middle + $half))}]
+                    } else {
+                        set middle [expr {($qx1 + $px0) / 2}]
+                        lset windows $j 2 [expr {max($qx1, min($bx1, $middle - $half))}]
+                        lset windows $i 0 [expr {min($px0, max($ax0, $middle + $half))}]
+                    }
+                } else {
+                    if {$py1 <= $qy0} {
+                        set middle [expr {($py1 + $qy0) / 2}]
+                        lset windows $i 3 [expr {max($py1, min($ay1, $middle - $half))}]
+                        lset windows $j 1 [expr {min($qy0, max($by0, $middle + $half))}]
+                    } else {
+                        set middle [expr {($qy1 + $py0) / 2}]
+                        lset windows $j 3 [expr {max($qy1, min($by1, $middle - $half))}]
+                        lset windows $i 1 [expr {min($py0, max($ay0, $middle + $half))}]
+                    }
+                }
+            }
+        }
+
+        # Groups of overlapping or touching windows
+        set parent [lrepeat $count -1]
         for {set k 0} {$k < $count} {incr k} {
             set i [lindex $order $k]
             lassign [lindex $windows $i] ax0 ay0 ax1 ay1
@@ -153,12 +200,13 @@ proc route_windows {trunk} {
     }
     set narrow [llength [lsearch -all -exact $reach $reach_least]]
     puts "route: [llength $windows] pin windows, $narrow narrowed to $::route_pin_least um,\
-          $open groups still wider than the margin after $pass passes"
+          $open groups still wider than the margin after $pass passes,\
+          $joined pairs of pins of different nets that overlap"
     return $windows
 }
 
-# Markers of the trunk route. A marker between one trunk net and the
-# obstructions alone (a wire in a narrowed window that stands under the
+# Markers of the trunk route. A spacing marker between one trunk net and
+# the obstructions alone (a wire in a narrowed window that stands under the
 # minimum spacing from the window's edge) goes with the obstructions; the
 # signal step then checks that place again with the real neighbours. Any
 # other marker, or a line that is not understood, stops the flow.
@@ -181,7 +229,8 @@ proc route_obstruction_markers {file count} {
             incr markers
             set nets [regexp -all -inline {net:\S+} $sources]
             set other [regsub -all {net:\S+|obstruction:} $sources {}]
-            if {[llength $nets] == 1 && [string match *obstruction:* $sources] && [string trim $other] eq ""} {
+            if {[string match "*Spacing" $type] && [llength $nets] == 1 && [string match *obstruction:* $sources]
+                    && [string trim $other] eq ""} {
                 incr against
             } else {
                 error "route.tcl: trunk marker $type on $layer between $sources, see $file"
