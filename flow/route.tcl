@@ -48,11 +48,12 @@ set trunk [fp_trunk_nets]
 # allows a wire below Metal4 only wholly within its margin of one pin of
 # the wire's own net, and windows that overlap form one open area, in which
 # the router joined nearby pins on Metal2 and Metal3 (a load, its diode and
-# the buffer output between them). Windows of different nets are therefore
-# parted, and each group of overlapping windows of one net must lie within
-# the check's margin of one of its pins; where it does not, its windows are
-# narrowed step by step, down to the room that a via stack needs at a pin's
-# edge.
+# the buffer output between them). Every two windows are therefore parted
+# halfway between their pins by a strip of obstruction. Pins that overlap
+# cannot be parted, and a group of such windows must lie within the
+# check's margin of one of its pins; where it does not, its windows are
+# narrowed step by step, down to the room that a via stack needs at a
+# pin's edge.
 set ::route_pin_least  0.5
 set ::route_pin_margin 2.0
 
@@ -68,7 +69,11 @@ proc route_windows {trunk} {
     foreach net $trunk {
         foreach term [concat [$net getITerms] [$net getBTerms]] {
             set box [$term getBBox]
-            lappend pins [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            lappend pins [list [$net getName] $x0 $y0 $x1 $y1]
         }
     }
     set count [llength $pins]
@@ -85,8 +90,7 @@ proc route_windows {trunk} {
         }]]
         set order [lmap item $order { lindex $item 0 }]
 
-        # Windows of pins of different nets are parted halfway between the
-        # pins, with a strip of obstruction between them
+        # Every two windows parted halfway between their pins
         set joined 0
         for {set k 0} {$k < $count} {incr k} {
             set i [lindex $order $k]
@@ -96,7 +100,6 @@ proc route_windows {trunk} {
                 lassign [lindex $windows $j] bx0 by0 bx1 by1
                 if {$bx0 > $ax1 + $reach_start} break
                 if {$bx0 > $ax1 || $bx1 < $ax0 || $by0 > $ay1 || $by1 < $ay0} continue
-                if {[lindex $pins $i 0] eq [lindex $pins $j 0]} continue
                 lassign [lrange [lindex $pins $i] 1 end] px0 py0 px1 py1
                 lassign [lrange [lindex $pins $j] 1 end] qx0 qy0 qx1 qy1
                 set apart_x [expr {max($qx0 - $px1, $px0 - $qx1)}]
@@ -201,7 +204,7 @@ proc route_windows {trunk} {
     set narrow [llength [lsearch -all -exact $reach $reach_least]]
     puts "route: [llength $windows] pin windows, $narrow narrowed to $::route_pin_least um,\
           $open groups still wider than the margin after $pass passes,\
-          $joined pairs of pins of different nets that overlap"
+          $joined pairs of overlapping pins"
     return $windows
 }
 
@@ -324,18 +327,9 @@ set arguments [concat [list -no_pin_access -output_drc $::env(REPORTS_DIR)/5_rou
     -drc_report_iter_step 5] $arguments]
 log_cmd detailed_route {*}$arguments
 
-# Antenna rounds as in the stock flow
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set rounds 1
-    if {[repair_antennas]} {
-        log_cmd detailed_route {*}$arguments
-    }
-    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-        repair_antennas
-        log_cmd detailed_route {*}$arguments
-        incr rounds
-    }
-}
+# No antenna rounds here: the diodes that repair adds have no stored access
+# point, and the router stopped on them (an assertion in its pin access
+# data) in the first attempt of run full_07. The ECO stage repairs antennas.
 set violations [drt::detailed_route_num_drvs]
 hold_release $held
 puts "route: signal nets around [llength $trunk] held trunk nets, $violations detailed route violations"
