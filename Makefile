@@ -59,7 +59,7 @@ CTS_INPUTS       = $(STAMPS)/place.key "flow/config.mk@Timing repair" "flow/conf
                    flow/clock.tcl flow/trunk.tcl flow/post_cts.tcl
 GRT_INPUTS       = $(STAMPS)/cts.key flow/config.mk@Routing flow/supplies.tcl flow/route_setup.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.key flow/trunk_guides.tcl flow/route.tcl flow/hold.tcl
-ECO_INPUTS       = $(STAMPS)/route.key flow/eco.tcl flow/hold.tcl
+ECO_INPUTS       = $(STAMPS)/route.key flow/eco.tcl
 PATCH_INPUTS     = $(STAMPS)/eco.key flow/patch.tcl flow/hold.tcl
 FINAL_INPUTS     = $(STAMPS)/patch.key
 VIEWS_INPUTS     = $(STAMPS)/final.key flow/views.tcl constraints/ussch_func.sdc constraints/ussch_shift.sdc \
@@ -144,16 +144,12 @@ $(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/grt.done
 
 # Slew, capacitance and hold repair on the extracted routed block. It reads
 # the router's 5_3_fillcell.odb and writes 5_route.odb in its place, which
-# is kept as 5_4_eco.odb for the patch stage. The trunk nets must keep their
-# wires.
+# is kept as 5_4_eco.odb for the patch stage.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	grep -q "eco: done" $(LOGS)/5_4_eco.log
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
-	HELD_BEFORE=$(RESULTS)/5_3_fillcell.odb HELD_AFTER=$(RESULTS)/5_4_eco.odb HELD_NETS= \
-	    HELD_ONLY=$(RESULTS)/5_2_trunk_nets.txt $(OPENROAD) scripts/check_held.tcl \
-	    | tee $(LOGS)/5_4_eco_held.log
 	touch $@
 
 # Setup sizing and antenna diodes with every other wire held. It reads

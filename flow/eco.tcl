@@ -5,7 +5,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/trunk.tcl
-source $::env(FLOW_DIR)/hold.tcl
 set eco_start [clock seconds]
 
 # ---------------------------------------------------------------
@@ -137,18 +136,17 @@ proc eco_net_pins {} {
 # it reads back as diagonal (DRT-1010). The wires of the nets that it names
 # are destroyed and the route is run again.
 #
-# The clock trunk is held through every route of the stage, so its wires
-# and the clock arrivals stay as the route stage left them.
+# The trunk is not held here: with held nets special, the router's pin
+# access search in the same session crashed in its write-back of access
+# points (a trial on the routed database of run full_06).
 proc eco_route {} {
     set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
-        set held [hold_nets $::eco_trunk]
         utl::teeStringBegin
         set failed [catch {log_cmd detailed_route {*}$arguments} message]
         set log [utl::teeStringEnd]
-        hold_release $held
         if {!$failed} return
         set nets {}
         foreach {- pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $log] {
@@ -180,7 +178,7 @@ proc eco_slow_clock_pins {target} {
     return $nets
 }
 
-# A leaf driver is not resized, since its input pin lies on the held trunk.
+# A leaf driver is not resized, since that would route its trunk net again.
 proc eco_clock_pin_slew {target} {
     set nets [eco_slow_clock_pins $target]
     set buffered 0
@@ -206,9 +204,7 @@ proc eco_clock_pin_slew {target} {
 proc eco_antennas {limit} {
     set before [check_antennas]
     for {set iteration 1} {$before > 0 && $iteration <= $limit} {incr iteration} {
-        set held [hold_nets $::eco_trunk]
         repair_antennas
-        hold_release $held
         eco_route
         set after [check_antennas]
         puts "eco: antenna round $iteration, $before nets over their ratio before, $after after"
@@ -352,10 +348,10 @@ eco_report before
 remove_fillers
 source $::env(FASTROUTE_TCL)
 set masters_start [eco_masters]
-set eco_trunk [fp_trunk_nets]
 
-# The detailed router also reroutes untouched signal neighbours, so a
-# second round repairs the hold and slew misses that this leaves.
+# The detailed router also reroutes untouched neighbours, clock trunk nets
+# among them, so a second round repairs the hold and slew misses that this
+# leaves.
 eco_round 1
 eco_extract eco_round1
 set misses [eco_report round1]
