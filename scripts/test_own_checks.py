@@ -58,7 +58,11 @@ def command_for(case, args, out):
         spef = pathlib.Path(args.clock_spef or pathlib.Path(source).resolve().with_suffix(".spef"))
         return command + (["--spef", str(spef)] if spef.exists() else [])
     if kind == "held":
+        # A case that also writes a net list beside its database is checked
+        # with only those nets held
+        only = damaged.with_suffix(".nets")
         return ["env", f"HELD_BEFORE={pathlib.Path(source).resolve()}", f"HELD_AFTER={damaged}", "HELD_NETS=",
+                f"HELD_ONLY={only if only.exists() else ''}",
                 "openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / "check_held.tcl")]
     if kind == "trunk":
         return [sys.executable, str(SCRIPTS / "check_trunk.py"), "--odb", str(damaged), "--out", str(work / "clock_trunk.tsv")]
