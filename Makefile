@@ -32,7 +32,7 @@ KEY      = $(PYTHON) scripts/stage_key.py
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json,os,sys; d=json.load(open(sys.argv[1])); r=os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(r, f) for f in d["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan place cts grt route eco patch gds views ci ci-place report signoff \
+.PHONY: all synth floorplan place cts grt route eco retrunk patch gds views ci ci-place report signoff \
         check-floorplan check-trunk test-checks fourstate scan-flush check-clock \
         check-utilization test-own-checks update-views read-views integration-figures clean FORCE
 all: gds
@@ -60,7 +60,8 @@ CTS_INPUTS       = $(STAMPS)/place.key "flow/config.mk@Timing repair" "flow/conf
 GRT_INPUTS       = $(STAMPS)/cts.key flow/config.mk@Routing flow/supplies.tcl flow/route_setup.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.key flow/trunk_guides.tcl flow/route.tcl flow/hold.tcl
 ECO_INPUTS       = $(STAMPS)/route.key flow/eco.tcl
-PATCH_INPUTS     = $(STAMPS)/eco.key flow/patch.tcl flow/hold.tcl
+RETRUNK_INPUTS   = $(STAMPS)/eco.key flow/retrunk.tcl flow/route.tcl flow/hold.tcl flow/trunk_guides.tcl
+PATCH_INPUTS     = $(STAMPS)/retrunk.key flow/patch.tcl flow/hold.tcl
 FINAL_INPUTS     = $(STAMPS)/patch.key
 VIEWS_INPUTS     = $(STAMPS)/final.key flow/views.tcl constraints/ussch_func.sdc constraints/ussch_shift.sdc \
                    constraints/grade.tcl
@@ -81,7 +82,9 @@ $(STAMPS)/route.key: $(STAMPS)/grt.key FORCE
 	@$(KEY) $@ $(ROUTE_INPUTS)
 $(STAMPS)/eco.key: $(STAMPS)/route.key FORCE
 	@$(KEY) $@ $(ECO_INPUTS)
-$(STAMPS)/patch.key: $(STAMPS)/eco.key FORCE
+$(STAMPS)/retrunk.key: $(STAMPS)/eco.key FORCE
+	@$(KEY) $@ $(RETRUNK_INPUTS)
+$(STAMPS)/patch.key: $(STAMPS)/retrunk.key FORCE
 	@$(KEY) $@ $(PATCH_INPUTS)
 $(STAMPS)/final.key: $(STAMPS)/patch.key FORCE
 	@$(KEY) $@ $(FINAL_INPUTS)
@@ -99,6 +102,7 @@ cts:       $(STAMPS)/cts.done
 grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
+retrunk:   $(STAMPS)/retrunk.done
 patch:     $(STAMPS)/patch.done
 gds:       $(STAMPS)/final.done
 
@@ -152,9 +156,21 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_4_eco.sdc
 	touch $@
 
+# Trunk nets off the trunk rule routed again alone, with every other wire
+# held. It reads 5_4_eco.odb and writes 5_4_trunk.odb.
+$(STAMPS)/retrunk.done: $(STAMPS)/retrunk.key $(STAMPS)/eco.done
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/retrunk.tcl RETRUNK_STEP=edit RUN_LOG_NAME_STEM=5_4_retrunk_edit run
+	grep -q "retrunk: edit step done" $(LOGS)/5_4_retrunk_edit.log
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/retrunk.tcl RETRUNK_STEP=route RUN_LOG_NAME_STEM=5_4_retrunk run
+	grep -q "retrunk: route step done" $(LOGS)/5_4_retrunk.log
+	HELD_BEFORE=$(RESULTS)/5_4_retrunk_edit.odb HELD_AFTER=$(RESULTS)/5_4_trunk.odb \
+	    HELD_NETS=$(RESULTS)/5_4_retrunk_nets.txt $(OPENROAD) scripts/check_held.tcl \
+	    | tee $(LOGS)/5_4_retrunk_held.log
+	touch $@
+
 # Setup sizing and antenna diodes with every other wire held. It reads
-# 5_4_eco.odb and writes 5_route.odb, which the final stage reads.
-$(STAMPS)/patch.done: $(STAMPS)/patch.key $(STAMPS)/eco.done
+# 5_4_trunk.odb and writes 5_route.odb, which the final stage reads.
+$(STAMPS)/patch.done: $(STAMPS)/patch.key $(STAMPS)/retrunk.done
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/patch.tcl PATCH_STEP=edit RUN_LOG_NAME_STEM=5_5_patch_edit run
 	grep -q "patch: edit step done" $(LOGS)/5_5_patch_edit.log
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/patch.tcl PATCH_STEP=route RUN_LOG_NAME_STEM=5_5_patch run

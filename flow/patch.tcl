@@ -152,7 +152,7 @@ set nets_file $::env(RESULTS_DIR)/5_5_patch_nets.txt
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 if {$step eq "edit"} {
-    log_cmd read_db $::env(RESULTS_DIR)/5_4_eco.odb
+    log_cmd read_db $::env(RESULTS_DIR)/5_4_trunk.odb
 } elseif {$step eq "route"} {
     log_cmd read_db $edit_db
 } else {
