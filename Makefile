@@ -159,7 +159,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/route.done
 # Trunk nets off the trunk rule routed again alone, with every other wire
 # held. It reads 5_4_eco.odb and writes 5_4_trunk.odb.
 $(STAMPS)/retrunk.done: $(STAMPS)/retrunk.key $(STAMPS)/eco.done
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/retrunk.tcl RETRUNK_STEP=edit RUN_LOG_NAME_STEM=5_4_retrunk_edit run
+	$(PYTHON) scripts/check_trunk.py --odb $(RESULTS)/5_4_eco.odb --out $(REPORTS)/clock_trunk_eco.tsv \
+	    > $(LOGS)/5_4_trunk_check.log || true
+	grep -q "^check_trunk: [0-9]* trunk nets" $(LOGS)/5_4_trunk_check.log
+	awk -F'\t' 'NR > 1 && $$NF ~ /^FAIL/ { print $$1 }' $(REPORTS)/clock_trunk_eco.tsv | sort -u \
+	    > $(RESULTS)/5_4_retrunk_list.txt
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/retrunk.tcl RETRUNK_STEP=edit RETRUNK_LIST=$(CURDIR)/$(RESULTS)/5_4_retrunk_list.txt \
+	    RUN_LOG_NAME_STEM=5_4_retrunk_edit run
 	grep -q "retrunk: edit step done" $(LOGS)/5_4_retrunk_edit.log
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/retrunk.tcl RETRUNK_STEP=route RUN_LOG_NAME_STEM=5_4_retrunk run
 	grep -q "retrunk: route step done" $(LOGS)/5_4_retrunk.log

@@ -3,18 +3,21 @@
 # ---------------------------------------------------------------
 
 # The ECO stage routes with every net as a signal net and can move trunk
-# wires, and the trunk step itself left one Metal3 run through another
-# net's pin window (run full_07). Each trunk net with a wire off the trunk
-# rule is routed again alone, with every other net held and obstructions on
-# Metal2 and Metal3 outside windows at its own pins, so that no other pin's
-# window is open to it.
+# wires, the trunk step left one Metal3 run through another net's pin
+# window, and signal nets routed beside the held trunk keep only the
+# minimum spacing from it (run full_07). Each trunk net that the trunk
+# check fails is routed again alone: every other net is held, so the
+# router keeps the trunk rule's double spacing from all of them, and
+# obstructions cover Metal2 and Metal3 outside windows at the net's own
+# pins only.
 #
-#   edit   reads 5_4_eco.odb, finds the nets, deletes their wires, lifts
-#          their guides and finds the access points; 5_4_retrunk_edit.odb
+#   edit   reads 5_4_eco.odb and the nets that the trunk check fails on it
+#          (RETRUNK_LIST), deletes their wires, lifts their guides and
+#          finds the access points; 5_4_retrunk_edit.odb
 #   route  routes them and writes 5_4_trunk.odb
 #
-# scripts/check_held.tcl then shows that every other net kept its wire
-# (make retrunk).
+# scripts/check_held.tcl then shows that every other net kept its wire,
+# and the trunk check runs again on the result (make retrunk).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/setup.tcl
@@ -27,7 +30,7 @@ set retrunk_start [clock seconds]
 set stream [open $::env(FLOW_DIR)/route.tcl]
 set text [read $stream]
 close $stream
-foreach name {route_windows route_root route_obstruction_markers} {
+foreach name {route_windows route_root} {
     set first [string first "\nproc $name " $text]
     set last [string first "\n\}\n" $text $first]
     if {$first < 0 || $last < 0} {
@@ -42,49 +45,43 @@ foreach name {route_pin_least route_pin_margin} {
     set ::$name $value
 }
 
-# Trunk nets with a segment below Metal4 beyond the margin of every one of
-# their pins, or on Metal4 or Metal5 under twice the minimum width, as the
-# trunk check counts them
-proc retrunk_nets {trunk} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set margin [expr {int($::route_pin_margin * $dbu)}]
-    set iterator [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    set found {}
-    foreach net $trunk {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set boxes [lmap term [concat [$net getITerms] [$net getBTerms]] { $term getBBox }]
-        set bad 0
-        $iterator begin $wire
-        while {!$bad && [$iterator getNextPath $path]} {
-            while {[$iterator getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} continue
-                set layer [$path_shape cget -layer]
-                set box [$shape getBox]
-                set width [expr {min([$box dx], [$box dy])}]
-                if {[$layer getName] in $::fp(trunk_layers) && $width >= 2 * [$layer getWidth]} continue
-                set near 0
-                foreach pin $boxes {
-                    if {[$pin xMin] - $margin <= [$box xMin] && [$box xMax] <= [$pin xMax] + $margin
-                            && [$pin yMin] - $margin <= [$box yMin] && [$box yMax] <= [$pin yMax] + $margin} {
-                        set near 1
-                        break
-                    }
-                }
-                if {!$near} {
-                    set bad 1
-                    break
-                }
+# Markers of the route. A spacing marker between one of the routed nets
+# and the obstructions or a held net is the trunk rule's double spacing
+# where the held wires leave no room for it, and is listed; the trunk check
+# then reports the segment, and sign-off's DRC judges the minimum spacing.
+# Any other marker, or a line that is not understood, stops the flow.
+proc retrunk_markers {file count routed} {
+    if {$count == 0} {
+        return {}
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set listed {}
+    set markers 0
+    set type ""
+    set sources ""
+    foreach line [split $text \n] {
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            set sources ""
+        } elseif {[regexp {^\s+srcs: (.*)$} $line -> sources]} {
+        } elseif {[regexp {^\s+bbox = (\([^)]*\) - \([^)]*\)) on Layer (\S+)$} $line -> box layer]} {
+            incr markers
+            set nets [lmap item [regexp -all -inline {net:\S+} $sources] { string range $item 4 end }]
+            set own [lmap name $nets { expr {[dict exists $routed $name] ? $name : [continue]} }]
+            set other [string trim [regsub -all {net:\S+|obstruction:} $sources {}]]
+            if {![string match "*Spacing" $type] || [llength $own] != 1 || [llength $nets] > 2 || $other ne ""} {
+                error "retrunk.tcl: marker $type on $layer between $sources, see $file"
             }
-        }
-        if {$bad} {
-            lappend found $net
+            lappend listed "$type on $layer at $box between $sources"
+        } elseif {[string trim $line] ne ""} {
+            error "retrunk.tcl: unread line in $file: $line"
         }
     }
-    return $found
+    if {$markers != $count} {
+        error "retrunk.tcl: $markers markers in $file for $count violations"
+    }
+    return $listed
 }
 
 set step $::env(RETRUNK_STEP)
@@ -106,7 +103,17 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------
 
 if {$step eq "edit"} {
-    set nets [retrunk_nets [fp_trunk_nets]]
+    set nets {}
+    set stream [open $::env(RETRUNK_LIST)]
+    foreach name [split [string trim [read $stream]] \n] {
+        if {$name eq ""} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "retrunk.tcl: no routed net $name"
+        }
+        lappend nets $net
+    }
+    close $stream
     puts "retrunk: [llength $nets] trunk nets off the trunk rule: [join [lrange [lmap net $nets { $net getName }] 0 9] { }]"
     foreach net $nets {
         if {[llength [$net getGuides]] == 0} {
@@ -158,18 +165,19 @@ if {[llength $nets] > 0} {
     log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_4_retrunk_drc.rpt \
         -droute_end_iter 20 -verbose 1
     set violations [drt::detailed_route_num_drvs]
-    set against [route_obstruction_markers $::env(REPORTS_DIR)/5_4_retrunk_drc.rpt $violations]
+    set listed [retrunk_markers $::env(REPORTS_DIR)/5_4_retrunk_drc.rpt $violations $routed]
     hold_unobstruct $obstructions
     hold_release $held
-    puts "retrunk: [llength $nets] nets routed, $violations detailed route violations,\
-          $against of them against the obstructions alone"
+    puts "retrunk: [llength $nets] nets routed, $violations detailed route violations, all spacing\
+          to the obstructions or a held net"
+    foreach marker $listed {
+        puts "retrunk: marker $marker"
+    }
     foreach net $nets {
         if {[$net getWire] eq "NULL"} {
             error "retrunk.tcl: trunk net [$net getName] was not routed"
         }
     }
-    set left [retrunk_nets $nets]
-    puts "retrunk: [llength $left] nets still off the trunk rule: [join [lrange [lmap net $left { $net getName }] 0 9] { }]"
 }
 
 write_db $::env(RESULTS_DIR)/5_4_trunk.odb
