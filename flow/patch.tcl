@@ -252,9 +252,16 @@ if {$step eq "edit"} {
     # Global routes and access points of the changed nets
     # -----------------------------------------------------------
 
+    # Signal nets whose wires left the retrunk stage no room, routed again
+    # around the trunk
+    set stream [open $::env(RESULTS_DIR)/5_4_retrunk_conflicts.txt]
+    set conflicts [split [string trim [read $stream]] \n]
+    close $stream
+
     set route {}
     dict for {name list} [patch_net_pins] {
-        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} continue
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list
+                && [lsearch -exact $conflicts $name] < 0} continue
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]

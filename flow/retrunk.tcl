@@ -46,10 +46,11 @@ foreach name {route_pin_least route_pin_margin} {
 }
 
 # Markers of the route. A spacing marker between one of the routed nets
-# and the obstructions or a held net is the trunk rule's double spacing
-# where the held wires leave no room for it, and is listed; the trunk check
-# then reports the segment, and sign-off's DRC judges the minimum spacing.
-# Any other marker, or a line that is not understood, stops the flow.
+# and the obstructions alone goes with the obstructions. A marker between
+# one of them and a held net, where the held wire leaves no room, is
+# listed, and the patch stage routes that held net again around the
+# trunk. Any other marker, or a line that is not understood, stops the
+# flow. Returns the held nets named.
 proc retrunk_markers {file count routed} {
     if {$count == 0} {
         return {}
@@ -57,7 +58,7 @@ proc retrunk_markers {file count routed} {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    set listed {}
+    set conflicts {}
     set markers 0
     set type ""
     set sources ""
@@ -69,11 +70,15 @@ proc retrunk_markers {file count routed} {
             incr markers
             set nets [lmap item [regexp -all -inline {net:\S+} $sources] { string range $item 4 end }]
             set own [lmap name $nets { expr {[dict exists $routed $name] ? $name : [continue]} }]
+            set held [lmap name $nets { expr {[dict exists $routed $name] ? [continue] : $name} }]
             set other [string trim [regsub -all {net:\S+|obstruction:} $sources {}]]
-            if {![string match "*Spacing" $type] || [llength $own] != 1 || [llength $nets] > 2 || $other ne ""} {
+            set obstruction [string match *obstruction:* $sources]
+            if {[llength $own] != 1 || [llength $held] > 1 || $other ne ""
+                    || ([llength $held] == 0 && (!$obstruction || ![string match "*Spacing" $type]))} {
                 error "retrunk.tcl: marker $type on $layer between $sources, see $file"
             }
-            lappend listed "$type on $layer at $box between $sources"
+            puts "retrunk: marker $type on $layer at $box between $sources"
+            lappend conflicts {*}$held
         } elseif {[string trim $line] ne ""} {
             error "retrunk.tcl: unread line in $file: $line"
         }
@@ -81,7 +86,7 @@ proc retrunk_markers {file count routed} {
     if {$markers != $count} {
         error "retrunk.tcl: $markers markers in $file for $count violations"
     }
-    return $listed
+    return [lsort -unique $conflicts]
 }
 
 set step $::env(RETRUNK_STEP)
@@ -165,14 +170,11 @@ if {[llength $nets] > 0} {
     log_cmd detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/5_4_retrunk_drc.rpt \
         -droute_end_iter 20 -verbose 1
     set violations [drt::detailed_route_num_drvs]
-    set listed [retrunk_markers $::env(REPORTS_DIR)/5_4_retrunk_drc.rpt $violations $routed]
+    set conflicts [retrunk_markers $::env(REPORTS_DIR)/5_4_retrunk_drc.rpt $violations $routed]
     hold_unobstruct $obstructions
     hold_release $held
-    puts "retrunk: [llength $nets] nets routed, $violations detailed route violations, all spacing\
-          to the obstructions or a held net"
-    foreach marker $listed {
-        puts "retrunk: marker $marker"
-    }
+    puts "retrunk: [llength $nets] nets routed, $violations detailed route violations,\
+          [llength $conflicts] held nets to route again in the patch stage: [join $conflicts { }]"
     foreach net $nets {
         if {[$net getWire] eq "NULL"} {
             error "retrunk.tcl: trunk net [$net getName] was not routed"
@@ -180,5 +182,10 @@ if {[llength $nets] > 0} {
     }
 }
 
+set stream [open $::env(RESULTS_DIR)/5_4_retrunk_conflicts.txt w]
+if {[llength $nets] > 0} {
+    puts -nonewline $stream [join $conflicts \n]
+}
+close $stream
 write_db $::env(RESULTS_DIR)/5_4_trunk.odb
 utl::report "retrunk: route step done in [expr {[clock seconds] - $retrunk_start}] s"
