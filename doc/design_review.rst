@@ -15,11 +15,12 @@ table below keeps each finding with its failing case, its severity, the
 fix taken into the specification, and the bench run or flow run that
 covers it. Bench runs are named by their plusargs (``tb/README.rst``).
 Findings 14 to 19 come from a second review of the plan after the first
-layout, and findings 20 to 22 from the closure runs. Each was given a
+layout, and findings 20 to 23 from the closure runs. Each was given a
 test, run first on the design as it then stood, before any fix: the bench
 on commit 699ef94, for findings 17 and 18 the full_01 database of commit
-b088aea, whose reset and timestamp logic is the same, and for finding 22
-the ECO output of run full_05.
+b088aea, whose reset and timestamp logic is the same, for finding 22
+the ECO output of run full_05, and for finding 23 the final database of
+run full_06.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +257,20 @@ the ECO output of run full_05.
        wire is held as fixed special wiring; a check compares every held
        wire, shape by shape, before and after.
      - run patch_01, ``scripts/check_held.tcl``
+   * - 23
+     - The plan routes the clock trunk together with the signal nets, on
+       guides lifted to Metal4 and Metal5. The detailed router takes a
+       guide as a cost, not a bound, and joined nearby trunk pins by
+       short Metal2 and Metal3 runs: 508 of 7,503 trunk segments
+       (2,733 um) off the trunk rule in run full_06.
+     - serious
+     - The trunk is routed first and alone, with every other net held and
+       routing obstructions on Metal2 and Metal3 outside a window at each
+       trunk pin. The signal nets are then routed around the held trunk.
+       After the ECO stage, each trunk net that the trunk check fails is
+       routed again alone in the same way (datasheet, section 9).
+     - run full_07, ``make check-trunk`` (passes; the run fails sign-off
+       on 30 open trunk nets, ``runs/full_07.rst``)
 
 2 Checked and sound
 ===================

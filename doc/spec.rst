@@ -550,6 +550,21 @@ taken at the slow corner with the aging derate of 1.06 on clock cells and
 no OCV, because OCV is a margin of the timing checks, not a property of the
 tree. ``clk_ts`` follows the same rules.
 
+The trunk is routed before the signal nets, in a session of its own after
+global routing. Every other net is held, and routing obstructions cover
+Metal2 and Metal3 over the die except for a window around each trunk pin,
+so that the router can leave a trunk pin only by the via stack to Metal4.
+A window reaches 1.5 um beyond its pin, inside the trunk check's pin-access
+margin of 2 um, and every two windows are parted halfway between their
+pins by a strip of obstruction, because windows that touch form one open
+area in which the router joins nearby pins on Metal3. The signal nets are
+then routed around the held trunk. The ECO stage routes with the trunk
+unheld, so after it each trunk net that the trunk check fails, on layer,
+width or spacing, is routed again alone in the same way, with windows at
+its own pins only. The patch stage holds the trunk. In run full_07 this
+met the trunk rule, but the ECO stage's routes left 30 trunk nets open, so
+that run is not signed off.
+
 Scan has eight chains balanced within one register. Chains 0 to 6 hold
 ``clk_core`` registers. Chain 7 holds ``clk_core`` registers followed by the
 ``clk_ts`` registers, so its one clock change goes from the later to the

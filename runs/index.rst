@@ -108,6 +108,15 @@ router's, area is the placed cell area without macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 0.811
+   * - `full_07 <full_07.rst>`_
+     - trunk routed first, retrunk stage; GDS, full sign-off: SIGNOFF
+       FAIL on 30 open trunk nets; trunk check passes
+     - SETUP
+     - 0
+     - HOLD
+     - 0
+     - 0 (router); DRCCELL
+     - AREA
 
 2 Pictures
 ==========
