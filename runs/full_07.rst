@@ -300,7 +300,8 @@ out), in the order printed::
             with clkbuf_8_65_0_clk_core_regs/A (499.92, 965.79),
             clknet_8_165_0_clk_core_regs is in 2 pieces, ...,
             clknet_8_14_0_clk_core_regs is in 4 pieces, ... and 25 more
-DRCLINE
+    (drc had not finished when this record was written; its result is not
+    known)
 
 The 30 open nets are the nets without full parasitics. The five that the
 tool names are trunk nets, and so are the nets of all 64 rule markers
@@ -367,3 +368,6 @@ of section 4.
 - The ECO stage's routes took 162 trunk nets back onto Metal2 and Metal3,
   and the retrunk stage moved clock arrivals after the last timing repair
   (slow setup +0.104 to +0.009 ns in the flow's view).
+- DRC had not finished when this record was written. Two of its decks'
+  partial reports then held 10 and 55 items, which were not read; the
+  check stands in ``signoff/pending`` as not known.

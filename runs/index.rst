@@ -111,12 +111,13 @@ router's, area is the placed cell area without macros.
    * - `full_07 <full_07.rst>`_
      - trunk routed first, retrunk stage; GDS, full sign-off: SIGNOFF
        FAIL on 30 open trunk nets; trunk check passes
-     - SETUP
+     - +0.009
      - 0
-     - HOLD
+     - +0.117 / +0.022
      - 0
-     - 0 (router); DRCCELL
-     - AREA
+     - 0 (router); 30 open nets and 64 markers in sign-off's routing
+       check, LVS fails on the opens; DRC not finished
+     - 0.811
 
 2 Pictures
 ==========
