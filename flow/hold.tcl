@@ -15,6 +15,70 @@
 # hold_release undoes all three. The router keeps the design that it read
 # at its first call in a session, so nets are held before that call and
 # stay held through every later call of the session.
+#
+# The wire's path iterator returns its segments and vias but not the
+# router's rectangles (RECT in DEF: the metal patches that it adds at via
+# landings for minimum area, and the full-width copies of non-default-rule
+# segments). Without them in the copy the router would not see those
+# patches, and would route other nets closer to them than the spacing
+# rule allows. hold_patches reads them from a DEF of the block, since the
+# wire decoder's getRect cannot be called from Tcl.
+
+# Rectangles of the given nets' wires, as a dict from net name to a list of
+# {layer x0 y0 x1 y1} in database units
+proc hold_patches {nets} {
+    set names {}
+    foreach net $nets {
+        dict set names [$net getName] 1
+    }
+    set patches {}
+    if {[dict size $names] == 0} {
+        return $patches
+    }
+    set path [file join $::env(RESULTS_DIR) hold_patches_[pid].def]
+    write_def $path
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set stream [open $path]
+    set scale 1.0
+    set in_nets 0
+    set current ""
+    set count 0
+    while {[gets $stream line] >= 0} {
+        if {!$in_nets} {
+            if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+                set scale [expr {double($dbu) / $units}]
+            } elseif {[regexp {^NETS \d+} $line]} {
+                set in_nets 1
+            }
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            set current [expr {[dict exists $names $name] ? $name : ""}]
+        }
+        if {$current eq "" || [string first RECT $line] < 0} {
+            continue
+        }
+        if {![regexp {(?:ROUTED|NEW)\s+(\S+)[^(]*\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+                $line -> layer x y dx0 dy0 dx1 dy1]} {
+            close $stream
+            error "hold.tcl: unparsed rectangle of $current in $path: $line"
+        }
+        dict lappend patches $current [list $layer \
+            [expr {round(($x + $dx0) * $scale)}] [expr {round(($y + $dy0) * $scale)}] \
+            [expr {round(($x + $dx1) * $scale)}] [expr {round(($y + $dy1) * $scale)}]]
+        incr count
+    }
+    close $stream
+    if {!$in_nets} {
+        error "hold.tcl: no NETS section in $path"
+    }
+    file delete $path
+    puts "hold: $count rectangles on [dict size $patches] nets read from the block's DEF"
+    return $patches
+}
 
 # Holds the given nets; returns a list {net wire guides ...}
 proc hold_nets {nets} {
@@ -23,8 +87,11 @@ proc hold_nets {nets} {
     set path_shape [odb::dbWirePathShape]
     set held {}
     set rects 0
+    set patched 0
     set vias 0
     set guides 0
+    set patches [hold_patches $nets]
+    set tech [ord::get_db_tech]
     foreach net $nets {
         if {[$net isSpecial]} {
             error "hold.tcl: [$net getName] is already special"
@@ -52,6 +119,17 @@ proc hold_nets {nets} {
                     }
                 }
             }
+            if {[dict exists $patches [$net getName]]} {
+                foreach patch [dict get $patches [$net getName]] {
+                    lassign $patch layer_name x0 y0 x1 y1
+                    set layer [$tech findLayer $layer_name]
+                    if {$layer eq "NULL"} {
+                        error "hold.tcl: no layer $layer_name for a rectangle of [$net getName]"
+                    }
+                    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 COREWIRE
+                    incr patched
+                }
+            }
             $wire detach
         }
         set saved {}
@@ -66,7 +144,7 @@ proc hold_nets {nets} {
         $net setSpecial
         lappend held $net $wire $saved
     }
-    puts "hold: [llength $nets] nets held, $rects wire shapes, $vias vias and $guides guides saved"
+    puts "hold: [llength $nets] nets held, $rects wire shapes, $patched rectangles, $vias vias and $guides guides saved"
     return $held
 }
 
