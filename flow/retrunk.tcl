@@ -54,8 +54,12 @@ foreach name {route_pin_least route_pin_margin} {
     set ::$name $value
 }
 
-# Markers of the route. A spacing marker between one of the routed nets
-# and the obstructions alone goes with the obstructions. A marker between
+# Markers of the route. A spacing or short marker between one of the
+# routed nets and the obstructions alone goes with the obstructions, which
+# are routing blockages of this stage and are removed after the route: the
+# net's wire there is either pin access, or a Metal2/Metal3 segment that
+# the trunk check fails, which sends the net to the next pass. A wire of
+# another net in the same place gives a marker of its own. A marker between
 # one of them and a held net, where the held wire leaves no room, is
 # listed, and the patch stage routes that held net again around the
 # trunk. Any other marker, or a line that is not understood, stops the
@@ -83,7 +87,7 @@ proc retrunk_markers {file count routed} {
             set other [string trim [regsub -all {net:\S+|obstruction:} $sources {}]]
             set obstruction [string match *obstruction:* $sources]
             if {[llength $own] != 1 || [llength $held] > 1 || $other ne ""
-                    || ([llength $held] == 0 && (!$obstruction || ![string match "*Spacing" $type]))} {
+                    || ([llength $held] == 0 && (!$obstruction || ![regexp {Spacing$|^Short$} $type]))} {
                 error "retrunk.tcl: marker $type on $layer between $sources, see $file"
             }
             puts "retrunk: marker $type on $layer at $box between $sources"
