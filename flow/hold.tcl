@@ -80,14 +80,40 @@ proc hold_patches {nets} {
     return $patches
 }
 
-# Holds the given nets; returns a list {net wire guides ...}
-proc hold_nets {nets} {
+# Extra spacing that a net's non-default rule asks on each layer beyond the
+# layer's minimum spacing, as a dict from layer name to database units
+proc hold_rule_margins {net} {
+    set margins {}
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return $margins
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} continue
+        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        if {$extra > 0} {
+            dict set margins [$layer getName] $extra
+        }
+    }
+    return $margins
+}
+
+# Holds the given nets; returns a list {net wire guides ...}. With
+# keep_rule 1, the wire shapes and rectangles of a net with a non-default
+# rule are held widened on each side by the rule's extra spacing on their
+# layer (the trunk rule: 0.21 um on Metal4 and Metal5). The router keeps a
+# routed net at the layer's minimum spacing from held wiring, since special
+# wiring carries no rule, so the widened copy keeps it at the rule's.
+proc hold_nets {nets {keep_rule 0}} {
     set iterator [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     set held {}
     set rects 0
     set patched 0
+    set widened 0
     set vias 0
     set guides 0
     set patches [hold_patches $nets]
@@ -97,6 +123,10 @@ proc hold_nets {nets} {
             error "hold.tcl: [$net getName] is already special"
         }
         set wire [$net getWire]
+        set margins [expr {$keep_rule ? [hold_rule_margins $net] : {}}]
+        if {[dict size $margins] > 0} {
+            incr widened
+        }
         if {$wire ne "NULL"} {
             set swire [odb::dbSWire_create $net ROUTED]
             $iterator begin $wire
@@ -113,8 +143,11 @@ proc hold_nets {nets} {
                         incr vias
                     } else {
                         set box [$shape getBox]
-                        odb::dbSBox_create $swire [$shape getTechLayer] \
-                            [$box xMin] [$box yMin] [$box xMax] [$box yMax] COREWIRE
+                        set layer [$shape getTechLayer]
+                        set m [expr {[dict exists $margins [$layer getName]] ? [dict get $margins [$layer getName]] : 0}]
+                        odb::dbSBox_create $swire $layer \
+                            [expr {[$box xMin] - $m}] [expr {[$box yMin] - $m}] \
+                            [expr {[$box xMax] + $m}] [expr {[$box yMax] + $m}] COREWIRE
                         incr rects
                     }
                 }
@@ -126,7 +159,9 @@ proc hold_nets {nets} {
                     if {$layer eq "NULL"} {
                         error "hold.tcl: no layer $layer_name for a rectangle of [$net getName]"
                     }
-                    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 COREWIRE
+                    set m [expr {[dict exists $margins $layer_name] ? [dict get $margins $layer_name] : 0}]
+                    odb::dbSBox_create $swire $layer [expr {$x0 - $m}] [expr {$y0 - $m}] \
+                        [expr {$x1 + $m}] [expr {$y1 + $m}] COREWIRE
                     incr patched
                 }
             }
@@ -144,7 +179,8 @@ proc hold_nets {nets} {
         $net setSpecial
         lappend held $net $wire $saved
     }
-    puts "hold: [llength $nets] nets held, $rects wire shapes, $patched rectangles, $vias vias and $guides guides saved"
+    puts "hold: [llength $nets] nets held, $rects wire shapes, $patched rectangles, $vias vias and $guides guides saved,\
+          $widened nets widened by their rule's spacing"
     return $held
 }
 

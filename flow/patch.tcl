@@ -128,14 +128,16 @@ proc patch_antenna_pins {file} {
 # ---------------------------------------------------------------
 
 # Every routed signal net outside the given list is held while the router
-# runs (flow/hold.tcl), and keeps its wire and guides.
+# runs (flow/hold.tcl), and keeps its wire and guides. The trunk nets are
+# held widened by their rule's extra spacing, so that a net routed here
+# keeps twice the minimum spacing from the trunk.
 proc patch_hold {route} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [dict exists $route [$net getName]] || [$net getWire] eq "NULL"} continue
         lappend nets $net
     }
-    return [hold_nets $nets]
+    return [hold_nets $nets 1]
 }
 
 # ---------------------------------------------------------------
@@ -209,8 +211,36 @@ if {$step eq "edit"} {
     # Antenna diodes
     # -----------------------------------------------------------
 
-    # One diode beside the cell of each gate pin over its ratio, on the
-    # pin's net; the router joins it to the net beside that pin.
+    # Signal nets whose wires left the retrunk stage no room, routed again
+    # around the trunk
+    set stream [open $::env(RESULTS_DIR)/5_4_trunk_conflicts.txt]
+    set conflicts [split [string trim [read $stream]] \n]
+    close $stream
+
+    # Such a net's detour around the trunk can break its antenna ratio (run
+    # full_09: net21989 at 340 against 200 on Metal4 after the patch), and a
+    # second route in the session cannot mend it (DRT-0053). Each cell with
+    # a gate pin on a conflict net therefore gets a diode on that net
+    # beforehand, as does each gate pin that is over its ratio now.
+    set conflicts [lsearch -all -inline -not -exact $conflicts ""]
+    foreach net_name $conflicts {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "patch.tcl: no net $net_name"
+        }
+        set cells {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+            if {[dict exists $cells [[$iterm getInst] getName]]} continue
+            dict set cells [[$iterm getInst] getName] 1
+            if {[lsearch -exact $antenna_pins [list $net_name [$iterm getName]]] >= 0} continue
+            lappend antenna_pins [list $net_name [$iterm getName]]
+        }
+    }
+
+    # One diode beside the cell of each listed gate pin, on the pin's net;
+    # the router joins it to the net beside that pin.
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
     set diodes {}
     foreach pair $antenna_pins {
@@ -270,12 +300,6 @@ if {$step eq "edit"} {
     # -----------------------------------------------------------
     # Global routes and access points of the changed nets
     # -----------------------------------------------------------
-
-    # Signal nets whose wires left the retrunk stage no room, routed again
-    # around the trunk
-    set stream [open $::env(RESULTS_DIR)/5_4_trunk_conflicts.txt]
-    set conflicts [split [string trim [read $stream]] \n]
-    close $stream
 
     # Held wires over the changed cells
     # A held wire on Metal1 or Metal2 over a resized or added cell can cover
