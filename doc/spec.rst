@@ -577,8 +577,13 @@ it, each trunk net that the trunk check fails, on layer, width or spacing,
 and each trunk net whose wire the ECO stage changed is routed again alone
 in the same way, with windows at the pins of the nets being routed. Two
 more passes route the nets that the check still fails, with windows at
-their own pins, since a net can run through another's window. The patch
-stage holds the trunk.
+their own pins, since a net can run through another's window. A held
+signal net that leaves a trunk net no room is routed again in the patch
+stage, which holds the trunk widened by the trunk rule's extra spacing,
+because the router keeps a routed net only at the minimum spacing from
+held wiring, and which gives each gate pin of such a net an antenna diode
+beforehand. Every held route holds a net's wire with the router's patch
+rectangles.
 
 Scan has eight chains balanced within one register. Chains 0 to 6 hold
 ``clk_core`` registers. Chain 7 holds ``clk_core`` registers followed by the

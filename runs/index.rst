@@ -119,6 +119,25 @@ router's, area is the placed cell area without macros.
        check, LVS fails on the opens; DRC not finished
      - 0.811
 
+   * - `full_08 <full_08.rst>`_
+     - pass-2 mend and trunk net set, ``make signoff`` from a clean
+       checkout; SIGNOFF FAIL on 8 spacing markers at held nets' patches
+     - +0.089
+     - 0
+     - +0.076 / +0.036
+     - 0
+     - 0 (router); 8 spacing markers in sign-off's routing check, DRC 9
+     - 0.809
+   * - `full_09 <full_09.rst>`_
+     - held nets with their patch rectangles; SIGNOFF FAIL on one antenna
+       ratio; trunk check fails one Metal5 spacing segment
+     - +0.080
+     - 0
+     - +0.076 / +0.036
+     - 0
+     - 0 (router), routing and DRC clean
+     - 0.809
+
 2 Pictures
 ==========
 
