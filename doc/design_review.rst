@@ -269,8 +269,8 @@ run full_06.
        trunk pin. The signal nets are then routed around the held trunk.
        After the ECO stage, each trunk net that the trunk check fails is
        routed again alone in the same way (datasheet, section 9).
-     - run full_07, ``make check-trunk`` (passes; the run fails sign-off
-       on 30 open trunk nets, ``runs/full_07.rst``)
+     - run full_10, ``make check-trunk`` and SIGNOFF PASS
+       (``runs/full_10.rst``)
 
 2 Checked and sound
 ===================

@@ -150,8 +150,7 @@ against that arrival, not against the clock pin. The models carry the
 insertion delay of each tree as clock-tree-path arcs. The figures below
 are the late arrivals with the grade's derates, each corner in its own
 session, from ``make integration-figures`` on the final database of run
-patch_01 (run full_05 gave the same figures; the patch stage left every
-clock wire as it was).
+full_10.
 
 .. list-table::
    :header-rows: 1
@@ -161,11 +160,11 @@ clock wire as it was).
      - ``clk_core``
      - ``clk_ts``
    * - Mean register arrival, slow
-     - 1.951 ns
-     - 0.388 ns
+     - 1.837 ns
+     - 0.390 ns
    * - Mean register arrival, fast
-     - 0.896 ns
-     - 0.186 ns
+     - 0.833 ns
+     - 0.171 ns
 
 ``clk_ts`` needs no balancing against ``clk_core`` in functional mode. The
 timestamp crosses inside the block through its own synchronizers.
@@ -339,10 +338,10 @@ to the block alone, and the chip's drop down to TopMetal2 adds to it.
      - ``VDD``
      - ``VSS``
    * - Static IR drop, typical corner workload
-     - 0.072% (0.868 mV), run full_05
-     - 0.068% (0.814 mV), run full_05
+     - 0.057% (0.688 mV), run full_10
+     - 0.069% (0.832 mV), run full_10
    * - Power, typical corner workload
-     - 72.11 mW, run full_05
+     - 71.21 mW, run full_10
      -
 
 9 Keep-outs
@@ -427,9 +426,8 @@ database with its SPEF in a second session. The script checks the LEF
 Metal1 to Metal5 only), prints the port figures of both sessions, and fails
 if a figure is missing on either side or the two differ by more than
 10 ps. The early clock-to-output is printed and not judged. The results
-below come from ``make read-views`` at each corner on run patch_01 (and
-were the same on run full_05). The
-models' early clock-to-output lies 0.05 to 0.53 ns above the block's, so
+below come from ``make read-views`` at each corner on run full_10. The
+models' early clock-to-output lies 0.04 to 0.64 ns above the block's, so
 a chip-level hold check on a path from a ussch output reads optimistic
 by up to that much; such paths need their hold checked against the
 block's own figures or with that margin.
@@ -445,15 +443,15 @@ block's own figures or with that margin.
    * - slow
      - 0.000
      - 0.001
-     - +0.160 to +0.528
+     - +0.158 to +0.641
    * - typical
      - 0.000
      - 0.001
-     - +0.067 to +0.243
+     - +0.065 to +0.300
    * - fast
      - 0.000
      - 0.001
-     - +0.046 to +0.179
+     - +0.044 to +0.196
 
 11 Scan
 =======
@@ -490,21 +488,24 @@ The chains are listed below.
    * - Chains
      - Registers
      - Length
-   * - 0 to 6
+   * - 0 to 3
+     - ``clk_core`` registers
+     - 737
+   * - 4 to 6
      - ``clk_core`` registers
      - 736
    * - 7
      - ``clk_core`` registers, then the ``clk_ts`` registers
-     - 735 (36 of them ``clk_ts``)
+     - 736 (36 of them ``clk_ts``)
 
 Chain 7 changes clock once, from the ``clk_core`` tree to the ``clk_ts``
 tree, with no lock-up latch. This holds only while both clock ports are
 driven from the one tester clock with their arrivals at the block's pins
-within 1.159 ns of each other, the hold slack of the chain's clock step
-at the fast corner with both pins driven at the same time (2.416 ns at the
-slow corner; ``make integration-figures``, runs full_05 and patch_01). The ``clk_ts``
+within 1.038 ns of each other, the hold slack of the chain's clock step
+at the fast corner with both pins driven at the same time (2.216 ns at the
+slow corner; ``make integration-figures``, run full_10). The ``clk_ts``
 pin may lag the ``clk_core`` pin by that much, and may lead it by far
-more, since the step's setup slack in shift is 36.650 ns. While
+more, since the step's setup slack in shift is 36.877 ns. While
 shifting, the resets are held inactive.
 
 12 SRAM models behind the figures

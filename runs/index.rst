@@ -137,6 +137,16 @@ router's, area is the placed cell area without macros.
      - 0
      - 0 (router), routing and DRC clean
      - 0.809
+   * - `full_10 <full_10.rst>`_
+     - pass-2 mend and trunk net set, ``make signoff`` from a clean
+       checkout of 56abb16; SIGNOFF PASS, every own check passes
+     - +0.080
+     - 0
+     - +0.076 / +0.036
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 0.809
+
 
 2 Pictures
 ==========

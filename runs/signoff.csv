@@ -1,16 +1,16 @@
 name,figure,value
 ussch,bench_grants_per_kcycle,513
 ussch,bench_map_cycles,494
-ussch,cell_area_um2,811405
+ussch,cell_area_um2,809364
 ussch,core_area_um2,3.20157e+06
 ussch,die_area_um2,3.31302e+06
 ussch,excepted_endpoints,82
 ussch,exceptions,14
-ussch,hold_slack_ns,0.050259
+ussch,hold_slack_ns,0.035859
 ussch,max_delays_ns,8.695
 ussch,period_ns,8.695
-ussch,power_mw,72.1101
-ussch,setup_slack_ns,0.166302
-ussch,synth_cells,41799
-ussch,timed_endpoints,27963
-ussch,wire_length_um,3.50524e+06
+ussch,power_mw,71.2112
+ussch,setup_slack_ns,0.079601
+ussch,synth_cells,41973
+ussch,timed_endpoints,27988
+ussch,wire_length_um,3.46943e+06
