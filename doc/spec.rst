@@ -2,9 +2,9 @@
 .. spec.rst    Design specification of the ussch block
 .. ===========================================================================
 
-=======================================
+========================================
 ussch upstream scheduler and MAP builder
-=======================================
+========================================
 
 1 Design
 ========
