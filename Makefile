@@ -33,7 +33,7 @@ KEY      = $(PYTHON) scripts/stage_key.py
 RTL_FILES := $(shell $(PYTHON) -c 'import json,os,sys; d=json.load(open(sys.argv[1])); r=os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(r, f) for f in d["files"]))' $(DESIGN_JSON))
 
 .PHONY: all synth floorplan place cts grt route eco retrunk patch gds views ci ci-place report signoff \
-        check-floorplan check-trunk test-checks fourstate scan-flush check-clock \
+        check-floorplan check-trunk check-antenna test-checks fourstate scan-flush check-clock \
         check-utilization test-own-checks update-views read-views integration-figures clean FORCE
 all: gds
 
@@ -287,11 +287,17 @@ ci:
 # The full run from a clean checkout: every stage and the views, then the
 # project's own checks and the sign-off tool. Every check runs even when
 # one before it fails, and the target fails if any of them did.
+# The antenna deck takes about half an hour on its own threads, so it runs
+# beside the other checks and the sign-off tool.
 OWN_CHECKS = check-trunk scan-flush check-clock check-utilization fourstate test-own-checks
 signoff: views
+	mkdir -p $(OWN)
 	status=0; \
+	$(MAKE) --no-print-directory check-antenna > $(OWN)/check_antenna.log 2>&1 & antenna=$$!; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run signoff/ussch.toml --record -j $(NUM_CORES) || status=1; \
+	wait $$antenna || status=1; \
+	cat $(OWN)/check_antenna.log; \
 	exit $$status
 
 # Feed points of the IR analysis, from the TopMetal1 stripes of the layout
@@ -300,6 +306,13 @@ power-sources: $(STAMPS)/place.done
 
 check-trunk: $(STAMPS)/final.done
 	$(PYTHON) scripts/check_trunk.py --odb $(RESULTS)/6_final.odb --out $(REPORTS)/clock_trunk.tsv
+
+# The kit's antenna deck in the strict reading on the GDS, the SRAMs' metal
+# and gates included (scripts/check_antenna.py)
+ANTENNA_THREADS ?= 4
+check-antenna: $(STAMPS)/final.done
+	$(PYTHON) scripts/check_antenna.py --gds $(RESULTS)/6_final.gds --odb $(RESULTS)/6_final.odb \
+	    --out $(OWN)/antenna/$(VARIANT) --threads $(ANTENNA_THREADS)
 
 # ---------------------------------------------------------------
 # Own checks
@@ -331,7 +344,7 @@ check-utilization: $(ODB)
 	    --out $(OWN)/placed/$(VARIANT)/$(basename $(notdir $(ODB)))
 
 # Each check must fail on every bad input of its kind in tests/cases
-OWN_CASES ?= fourstate,scan,clock,trunk,held,final
+OWN_CASES ?= fourstate,scan,clock,trunk,held,final,antenna
 test-own-checks: $(ODB) $(ROUTED_ODB)
 	$(PYTHON) scripts/test_own_checks.py --odb $(ODB) --routed-odb $(ROUTED_ODB) \
 	    $(if $(SPEF),--clock-spef $(SPEF)) --stitch-log $(STITCH_LOG) --only $(OWN_CASES) \

@@ -10,7 +10,8 @@ Tcl cases damage a copy of a database: scan_*.tcl for scan_flush.py,
 clock_*.tcl for check_clock.py, trunk_*.tcl (on the routed database) for
 check_trunk.py, held_*.tcl (on the routed database) for check_held.tcl
 against the undamaged database, and final_*.tcl for check_placed.py
---utilization.
+--utilization. antenna_*.py write a small GDS of their own for
+check_antenna.py.
 """
 
 import argparse
@@ -22,7 +23,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCRIPTS = ROOT / "scripts"
-KINDS = ("fourstate", "scan", "clock", "trunk", "held", "final")
+KINDS = ("fourstate", "scan", "clock", "trunk", "held", "final", "antenna")
 
 
 def damage(case, odb, out):
@@ -45,6 +46,15 @@ def command_for(case, args, out):
     work = out / case.stem
     if kind == "fourstate":
         return [sys.executable, str(SCRIPTS / "fourstate.py"), "--out", str(work), "--patch", str(case)]
+    if kind == "antenna":
+        gds = out / (case.stem + ".gds")
+        made = subprocess.run([sys.executable, str(case)], env=dict(os.environ, CASE_OUTPUT=str(gds)),
+                              capture_output=True, text=True)
+        (out / (case.stem + "_damage.log")).write_text(made.stdout + made.stderr)
+        if made.returncode != 0 or not gds.exists():
+            return None
+        return [sys.executable, str(SCRIPTS / "check_antenna.py"), "--gds", str(gds), "--top", case.stem,
+                "--out", str(work), "--threads", "1"]
     source = args.routed_odb if kind in ("trunk", "held") else args.odb
     damaged = damage(case, pathlib.Path(source).resolve(), out)
     if damaged is None:
@@ -88,7 +98,7 @@ def main():
         print(f"test_own_checks: FAIL, unknown kinds {' '.join(unknown)}")
         return 1
     cases = sorted(path for path in (ROOT / "tests/cases").iterdir()
-                   if path.name.split("_")[0] in kinds and path.suffix in (".patch", ".tcl"))
+                   if path.name.split("_")[0] in kinds and path.suffix in (".patch", ".tcl", ".py"))
     missing = [kind for kind in kinds if not any(case.name.startswith(kind + "_") for case in cases)]
     if missing:
         print(f"test_own_checks: FAIL, no case for {' '.join(missing)}")
