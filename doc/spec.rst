@@ -353,6 +353,18 @@ The seven macros cover 0.880 mm2. A 512-word macro takes 6.56 ns from clock
 to data at the slow corner, or 7.30 ns with the aging derate, which is why
 its data is caught in flip-flops at its pins with no logic ahead of them.
 
+The macros' abstracts give each pin's gate area and a part of its metal,
+but not the rest of the metal inside the macro, and the router's antenna
+check passes nets that break the kit's rule in the GDS. Before global
+routing, each SRAM input gets an ``sg13g2_antennanp`` diode at the first
+free site beyond the keep-out in line with its pin, and each gate that an
+SRAM output drives gets one in the site beside its cell. A clock pin on a
+trunk net gets none, since the trunk reaches it down a via stack from
+Metal4, where the trunk's driver has already joined. The layout is judged
+by the kit's antenna deck in the strict reading, which counts a diode or a
+driver only from the metal that joins it, on the GDS with the macros'
+metal and gates (``make check-antenna``).
+
 5 Flow engine
 =============
 
