@@ -12,8 +12,8 @@
 # wires and broke hold (-0.114 ns).
 #
 # This stage sizes cells up on the paths that miss setup, adds hold delay
-# cells where hold is under the ECO stage's margin, and puts an antenna
-# diode beside each gate pin that is over its ratio. Every other net is held
+# cells where hold is under the ECO stage's margin, and puts a buffer and a
+# diode ahead of each gate pin that is over its antenna ratio. Every other net is held
 # as fixed special wiring while the changed nets are routed, and
 # scripts/check_held.tcl shows, shape by shape, that it kept its wire.
 
@@ -208,7 +208,7 @@ if {$step eq "edit"} {
     }
 
     # -----------------------------------------------------------
-    # Antenna diodes
+    # Antenna buffers and diodes
     # -----------------------------------------------------------
 
     # Signal nets whose wires left the retrunk stage no room, routed again
@@ -220,8 +220,8 @@ if {$step eq "edit"} {
     # Such a net's detour around the trunk can break its antenna ratio (run
     # full_09: net21989 at 340 against 200 on Metal4 after the patch), and a
     # second route in the session cannot mend it (DRT-0053). Each cell with
-    # a gate pin on a conflict net therefore gets a diode on that net
-    # beforehand, as does each gate pin that is over its ratio now.
+    # a gate pin on a conflict net is therefore listed for protection
+    # beforehand, as is each gate pin that is over its ratio now.
     set conflicts [lsearch -all -inline -not -exact $conflicts ""]
     foreach net_name $conflicts {
         set net [$block findNet $net_name]
@@ -239,8 +239,44 @@ if {$step eq "edit"} {
         }
     }
 
-    # One diode beside the cell of each listed gate pin, on the pin's net;
-    # the router joins it to the net beside that pin.
+    # A diode beside the cell does not always protect the pin, since the
+    # router may join the diode above the layer that breaks the rule (run
+    # full_12: a D pin of a conflict net at 244 against 200 on Metal2 after
+    # the patch, its diode joined on Metal3). Each listed pin therefore gets
+    # a buffer beside its cell, which takes the net's wire on an input gate
+    # of 0.725 um2, 3.2 times a flop's D input, and the diode goes beside
+    # the buffer on that wire.
+    set buffer_master sg13g2_buf_8
+    set antenna_buffers {}
+    set over_pins $antenna_pins
+    set antenna_pins {}
+    foreach pair $over_pins {
+        lassign $pair net_name pin_name
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "patch.tcl: no pin $pin_name"
+        }
+        set box [[$iterm getInst] getBBox]
+        log_cmd insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $pin_name] \
+            -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name patch_antenna_buffer -net_name patch_antenna_net
+        set buffer ""
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                set buffer [$driver getInst]
+            }
+        }
+        if {$buffer eq "" || [[$buffer getMaster] getName] ne $buffer_master
+                || [[[$buffer findITerm A] getNet] getName] ne $net_name} {
+            error "patch.tcl: no $buffer_master on $net_name ahead of $pin_name"
+        }
+        lappend antenna_buffers [$buffer getName]
+        lappend antenna_pins [list $net_name [$buffer getName]/A]
+        puts "patch: buffer [$buffer getName] on $net_name ahead of $pin_name"
+    }
+
+    # One diode beside the cell of each listed pin, on the pin's net; the
+    # router joins it to the net beside that pin.
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
     set diodes {}
     foreach pair $antenna_pins {
@@ -267,20 +303,22 @@ if {$step eq "edit"} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters_before $name]} {
-            if {[lsearch -exact $diodes $name] >= 0} continue
+            if {[lsearch -exact $diodes $name] >= 0 || [lsearch -exact $antenna_buffers $name] >= 0} continue
             if {![string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                error "patch.tcl: $name was added, but this stage only adds diodes and hold delay cells"
+                error "patch.tcl: $name was added, but this stage only adds diodes, antenna buffers and hold delay cells"
             }
             lappend delays $name
         } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
             lappend resized $name
         }
     }
-    if {[dict size $masters_before] + [llength $diodes] + [llength $delays] != [llength [$block getInsts]]} {
+    if {[dict size $masters_before] + [llength $diodes] + [llength $antenna_buffers] + [llength $delays]
+            != [llength [$block getInsts]]} {
         error "patch.tcl: cells were removed, but this stage only sizes and adds cells"
     }
     puts "patch: [llength $resized] cells resized: [join $resized { }]"
     puts "patch: [llength $delays] hold cells added: [join $delays { }]"
+    puts "patch: [llength $antenna_buffers] antenna buffers added: [join $antenna_buffers { }]"
 
     # Only the resized and added cells move
     set locked {}
@@ -307,7 +345,7 @@ if {$step eq "edit"} {
     # hold cells, which a second route in the same session cannot mend,
     # DRT-0053). Such a signal net is routed again too.
     set changed_boxes {}
-    foreach name [concat $resized $delays $diodes] {
+    foreach name [concat $resized $delays $antenna_buffers $diodes] {
         set box [[$block findInst $name] getBBox]
         lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
