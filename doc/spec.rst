@@ -593,9 +593,11 @@ their own pins, since a net can run through another's window. A held
 signal net that leaves a trunk net no room is routed again in the patch
 stage, which holds the trunk widened by the trunk rule's extra spacing,
 because the router keeps a routed net only at the minimum spacing from
-held wiring, and which gives each gate pin of such a net an antenna diode
-beforehand. Every held route holds a net's wire with the router's patch
-rectangles.
+held wiring. Each gate pin of such a net, and each gate pin over its
+antenna ratio, gets a buffer beside its cell beforehand, with an antenna
+diode beside the buffer, because the router can join a diode beside the
+gate above the layer that breaks the rule. Every held route holds a net's
+wire with the router's patch rectangles.
 
 Scan has eight chains balanced within one register. Chains 0 to 6 hold
 ``clk_core`` registers. Chain 7 holds ``clk_core`` registers followed by the
