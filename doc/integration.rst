@@ -150,7 +150,7 @@ against that arrival, not against the clock pin. The models carry the
 insertion delay of each tree as clock-tree-path arcs. The figures below
 are the late arrivals with the grade's derates, each corner in its own
 session, from ``make integration-figures`` on the final database of run
-full_10.
+full_12.
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +160,10 @@ full_10.
      - ``clk_core``
      - ``clk_ts``
    * - Mean register arrival, slow
-     - 1.837 ns
+     - 1.841 ns
      - 0.390 ns
    * - Mean register arrival, fast
-     - 0.833 ns
+     - 0.834 ns
      - 0.171 ns
 
 ``clk_ts`` needs no balancing against ``clk_core`` in functional mode. The
@@ -338,10 +338,10 @@ to the block alone, and the chip's drop down to TopMetal2 adds to it.
      - ``VDD``
      - ``VSS``
    * - Static IR drop, typical corner workload
-     - 0.057% (0.688 mV), run full_10
-     - 0.069% (0.832 mV), run full_10
+     - 0.057% (0.686 mV), run full_13
+     - 0.069% (0.829 mV), run full_13
    * - Power, typical corner workload
-     - 71.21 mW, run full_10
+     - 71.23 mW, run full_13
      -
 
 9 Keep-outs
@@ -426,8 +426,8 @@ database with its SPEF in a second session. The script checks the LEF
 Metal1 to Metal5 only), prints the port figures of both sessions, and fails
 if a figure is missing on either side or the two differ by more than
 10 ps. The early clock-to-output is printed and not judged. The results
-below come from ``make read-views`` at each corner on run full_10. The
-models' early clock-to-output lies 0.04 to 0.64 ns above the block's, so
+below come from ``make read-views`` at each corner on run full_12. The
+models' early clock-to-output lies 0.04 to 0.70 ns above the block's, so
 a chip-level hold check on a path from a ussch output reads optimistic
 by up to that much; such paths need their hold checked against the
 block's own figures or with that margin.
@@ -443,15 +443,15 @@ block's own figures or with that margin.
    * - slow
      - 0.000
      - 0.001
-     - +0.158 to +0.641
+     - +0.157 to +0.696
    * - typical
      - 0.000
      - 0.001
-     - +0.065 to +0.300
+     - +0.065 to +0.331
    * - fast
      - 0.000
      - 0.001
-     - +0.044 to +0.196
+     - +0.043 to +0.218
 
 11 Scan
 =======
@@ -501,11 +501,11 @@ The chains are listed below.
 Chain 7 changes clock once, from the ``clk_core`` tree to the ``clk_ts``
 tree, with no lock-up latch. This holds only while both clock ports are
 driven from the one tester clock with their arrivals at the block's pins
-within 1.038 ns of each other, the hold slack of the chain's clock step
-at the fast corner with both pins driven at the same time (2.216 ns at the
-slow corner; ``make integration-figures``, run full_10). The ``clk_ts``
+within 1.033 ns of each other, the hold slack of the chain's clock step
+at the fast corner with both pins driven at the same time (2.203 ns at the
+slow corner; ``make integration-figures``, run full_12). The ``clk_ts``
 pin may lag the ``clk_core`` pin by that much, and may lead it by far
-more, since the step's setup slack in shift is 36.877 ns. While
+more, since the step's setup slack in shift is 36.892 ns. While
 shifting, the resets are held inactive.
 
 12 SRAM models behind the figures

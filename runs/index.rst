@@ -146,6 +146,33 @@ router's, area is the placed cell area without macros.
      - 0
      - 0 (router), DRC and LVS clean
      - 0.809
+   * - `full_11 <full_11.rst>`_
+     - ``make gds`` of 6ec777e; the strict antenna deck finds three SRAM
+       inputs at 228.6 to 275.6 against 200
+     - +0.080 (flow)
+     - 0
+     - +0.076 / +0.030 (flow)
+     - 0
+     - 0 (router), DRC not run
+     - 0.809
+   * - `full_12 <full_12.rst>`_
+     - SRAM diodes and patch-stage antenna buffers from full_11's clock
+       tree; SIGNOFF PASS, no strict antenna marker
+     - +0.015
+     - 0
+     - +0.083 / +0.034
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 0.821
+   * - `full_13 <full_13.rst>`_
+     - SRAM diodes and patch-stage antenna buffers, ``make signoff`` from
+       a clean checkout of 83e4350; SIGNOFF PASS, every own check passes
+     - +0.015
+     - 0
+     - +0.083 / +0.034
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 0.821
 
 
 2 Pictures
