@@ -240,12 +240,10 @@ if {$step eq "edit"} {
     }
 
     # A diode beside the cell does not always protect the pin, since the
-    # router may join the diode above the layer that breaks the rule (run
-    # full_12: a D pin of a conflict net at 244 against 200 on Metal2 after
-    # the patch, its diode joined on Metal3). Each listed pin therefore gets
-    # a buffer beside its cell, which takes the net's wire on an input gate
-    # of 0.725 um2, 3.2 times a flop's D input, and the diode goes beside
-    # the buffer on that wire.
+    # router may join the diode above the layer that breaks the rule. Each
+    # listed pin therefore gets a buffer beside its cell, which takes the
+    # net's wire on an input gate of 0.725 um2, 3.2 times a flop's D input,
+    # and the diode goes beside the buffer on that wire.
     set buffer_master sg13g2_buf_8
     set antenna_buffers {}
     set over_pins $antenna_pins
