@@ -56,6 +56,12 @@ differs in its bytes, as in the earlier runs. The views that full_13 wrote
 equal, byte for byte, those of full_12 that are kept in ``views/``. This
 time the ECO stage's second detailed route repeated as well.
 
+Commit e010592, after this run, rewords one comment in ``flow/patch.tcl``,
+which changes the patch stage's key. The patch and final stages run again
+on a copy of this run's build with that commit gave the same
+``5_route.odb`` and ``6_final.odb`` byte for byte. The GDS differed only in
+2,332 bytes at the structures' time stamps.
+
 3 Flow figures
 ==============
 
